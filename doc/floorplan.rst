@@ -20,14 +20,14 @@ Row                    Height   Contents
 South SRAMs, MX        385.4    Heading table, score banks 0 and 1, from the west edge
 Lower band             382.0    Ambiguity engine over the table and score pins, MBIST sequencer, SPI and
                                 register file towards the east end
-Middle SRAMs, MX       118.8    Slave dumps and loop state from the west edge, then a 291 um passage
+Middle SRAMs, MX       118.8    Slave dumps flush west, loop state flush east, a 331 um passage between
 Slave loop strip       217.6    Slave loop and slave dump writer over the middle row's pins
 Partitions, R0         540.5    100 um strip for sample capture, the two partitions, master dump writer
 Pin channel            60.5     Master dump pins facing the partitions' north edges
 North SRAMs, R0        191.3    Master dumps 0 and 1, flush with the east edge
 =====================  =======  ==========================================================================
 
-The master dumps stand at the east edge so that the master dump writer at the east end of the band reaches both pin edges. The passage at the east end of the middle row carries the snapshot, configuration and BIST connections between the bands. The south row leaves 32 um at its east end, where the register file can reach down to the core edge. The strip west of the first partition is kept for sample capture, which the design specification puts beside the front-end pads, but timing-driven placement puts most capture registers near the middle of the slave loop strip, where the sample bus reaches both partitions. The front-end inputs have three core cycles, so their pads do not pull the registers west.
+The master dumps stand at the east edge so that the master dump writer at the east end of the band reaches both pin edges. The passage in the middle of the middle row carries the snapshot, configuration and BIST connections between the bands. Its place follows the connection counts of section 1.2. The south row leaves 32 um at its east end, where the register file can reach down to the core edge. The strip west of the first partition is kept for sample capture, which the design specification puts beside the front-end pads, but timing-driven placement puts most capture registers near the middle of the slave loop strip, where the sample bus reaches both partitions. The front-end inputs have three core cycles, so their pads do not pull the registers west.
 
 1.1 Placement rules
 -------------------
@@ -57,7 +57,7 @@ Instance                            Macro or module                         Orie
 ``u_ambiguity_engine.u_score0``     ``RM_IHPSG13_2P_1024x32_c2_bm_bist``    MX      807.36    351.54
 ``u_ambiguity_engine.u_score1``     ``RM_IHPSG13_2P_1024x32_c2_bm_bist``    MX      1533.12   351.54
 ``u_dump_store.u_slave_dump``       ``RM_IHPSG13_1P_256x64_c2_bm_bist``     MX      350.40    1118.88
-``u_slave_loop.u_loop_state``       ``RM_IHPSG13_1P_256x64_c2_bm_bist``     MX      1175.04   1118.88
+``u_slave_loop.u_loop_state``       ``RM_IHPSG13_1P_256x64_c2_bm_bist``     MX      1465.44   1118.88
 ``g_corr[0].u_corr``                ``nanyuki_correlator``                  R0      450.72    1455.30
 ``g_corr[1].u_corr``                ``nanyuki_correlator``                  R0      1052.64   1455.30
 ``u_dump_store.u_master0``          ``RM_IHPSG13_1P_512x64_c2_bm_bist``     R0      640.80    2056.32
@@ -65,6 +65,15 @@ Instance                            Macro or module                         Orie
 ==================================  ======================================  ======  ========  ========
 
 Each SRAM instance in the table is the wrapper, and the macro is its ``u_macro``.
+
+1.2 Traffic across the middle row
+---------------------------------
+
+``scripts/floorplan/connections.py`` counts the signal nets between each pair of units in the synthesized netlist, and on a placed database the nets that cross each SRAM row (``runs/chip_connections.rst``). The heaviest pairs are the engine and the slave loop (346 nets), the engine and each score bank (284), the register file and the slave loop (255), the loop state and the slave loop (212) and each partition and the slave loop (188). Only the middle row splits heavy pairs, since the south and north rows stand on the core's edges.
+
+In the first placement, with both middle macros from the west edge and the passage at the east end, 352 nets crossed the middle row and 341 of them had the row's macros across their straight path. Half of them (182) crossed between 800 and 1,200 um from the core's west edge, and none within the east passage, 400 to 800 um away. The routed nets detoured through the passage (1,644 um of wire for a 250 um hop), and that one cause gave the worst setup paths and most slew and capacitance misses of the first sign-off (``runs/chip_route_signoff.rst``).
+
+The middle macros therefore stand one against each edge, and the 331 um passage between them spans 784 to 1,115 um from the core's west edge, under the crossing traffic. The loop state stands east, so that the slave loop, which holds the heaviest pairs, can spread from the strip over it into the upper band east of the second partition, which the first placement left almost empty. The slave dump stands west, under the first partition and its dump writer.
 
 2. Core and die size
 ====================

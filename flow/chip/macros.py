@@ -98,15 +98,19 @@ place(score1, score1_x, 0.0, "MX")
 # Middle row, pins up
 # ============================================================================
 
+# One macro flush with each edge, so that the passage between them lies
+# under the middle of both bands, where the engine, register file and
+# slave loop cross (runs/chip_connections.rst). The loop state stands east,
+# under the free part of the upper band that the slave loop can spread into.
 slave_dump = one("RM_IHPSG13_1P_256x64*", "*slave_dump*")
 loop_state = one("RM_IHPSG13_1P_256x64*", "*loop_state*")
 middle_width, middle_height = size(slave_dump)
 middle_y = snap(score_height + LOWER_BAND, ROW, True)
 
 place(slave_dump, 0.0, middle_y, "MX")
-place(loop_state, snap(middle_width + SRAM_GAP, SITE, True), middle_y, "MX")
-passage = core_width - (loop_state.getBBox().xMax() / dbu - core_x)
-print("east passage %.1f um" % passage)
+place(loop_state, snap(core_width - middle_width, SITE), middle_y, "MX")
+passage = (loop_state.getBBox().xMin() - slave_dump.getBBox().xMax()) / dbu
+print("middle passage %.1f um" % passage)
 
 # ============================================================================
 # North row, pins down
@@ -152,8 +156,7 @@ for inst in find("RM_IHPSG13_*") + partitions:
 
 # The gaps between side-by-side SRAMs carry only supply straps, so they are
 # closed to cells, which would otherwise crowd their mouths.
-for west, east in ((table, score0), (score0, score1), (slave_dump, loop_state),
-                   (master0, master1)):
+for west, east in ((table, score0), (score0, score1), (master0, master1)):
     west_box = west.getBBox()
     east_box = east.getBBox()
     block_area(west_box.xMax() / dbu - core_x, max(west_box.yMin(), east_box.yMin()) / dbu - core_y,
