@@ -138,3 +138,13 @@ max    = 1024
 [[goal]]
 figure = "bench_mbist_cycles"
 max    = 15000
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# Derived at RTL freeze from 56% utilization of the measured area of every
+# level and SRAM, plus the pad ring: 2,600 x 2,600 um
+[[goal]]
+figure = "die_area_um2"
+max    = 6760000
