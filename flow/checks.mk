@@ -18,8 +18,12 @@ FLAT_PARTITION_NETLIST ?= build/correlator/final.v
 FLAT_PARTITION_SPEF  ?= build/correlator/final.spef
 IR_PARTITION_REPORT  ?= build/signoff/correlator/report.json
 IR_TOP_REPORT        ?= build/signoff/chip/report.json
+EM_CHIP_DB           ?= build/chip/final.odb
+EM_CHIP_IR           ?= build/signoff/chip/ir
+EM_PARTITION_DB      ?= build/correlator/final.odb
+EM_PARTITION_IR      ?= build/signoff/correlator/ir
 
-CHECK_TARGETS := check-flat-timing check-utilization check-ir-share check-scan-balance
+CHECK_TARGETS := check-flat-timing check-utilization check-ir-share check-scan-balance check-em
 
 .PHONY: checks $(CHECK_TARGETS)
 
@@ -46,3 +50,8 @@ check-ir-share:
 
 check-scan-balance:
 	$(CHECK_PYTHON) scripts/checks/scan_balance.py $(CHECK_CHIP_DB) $(CHECK_PARTITION_DB)
+
+# Current density of every grid segment from sign-off's IR current tables
+check-em:
+	$(CHECK_PYTHON) scripts/checks/em_grid.py correlator $(EM_PARTITION_DB) $(EM_PARTITION_IR) \
+	  chip $(EM_CHIP_DB) $(EM_CHIP_IR)

@@ -176,3 +176,97 @@ All four checks were run on the final databases of commit ``e900ef4`` (``build/c
    longest 1988, shortest 1985, 0.15% longer (limit 5%)
 
 The worst setup path is the one that sign-off reports at the top (``ch_run[5]`` to ``u_register_file.mbist_starting``, -4.880 ns), so the partitions add no setup miss of their own. At the slow corner the first partition's registers arrive 0.29 ns and the second's 0.73 ns after the top's mean of 2.16 ns, against the 0.5 ns that the port budgets allow, and the top captures from the second partition up to 1.0 ns early.
+
+9. Grid electromigration
+------------------------
+
+The specification requires the supply grid to stay within the DC electromigration limits. Sign-off's ``ir`` check solves each rail as a resistor network and writes the current of every resistor to ``VDD.current.csv`` and ``VSS.current.csv`` in ``build/signoff/LEVEL/ir/``, but it does not judge these currents. ``scripts/checks/em_grid.py`` (target ``check-em``, run by ``openroad -python``) reads the tables together with each level's final database and holds every resistor to the kit's limit.
+
+A resistor on one layer is a piece of wire. Its width is measured across the current, which runs along the larger of the segment's x and y extents, on the widest shape of the net that holds both ends. The grid's own shapes (special wires, via metal and the block's pins) are searched first. The pins of cells, macros, pads and partitions are used only where no grid shape holds the segment, because a cell's pin stub beside a rail would otherwise read as a wide wire. Where the two ends lie in two touching shapes, the narrower shape is taken. A resistor between two layers is a via. The solver keeps a via array as one resistor when it spans less than ten routing pitches (at most 10 um), and splits a larger array into one resistor per cut. It then merges nodes within half that pitch and adds up the cuts of resistors that end on the same nodes. The script divides the current by the full cut count of a small array and by one cut for a large array, and takes the fewest cuts among the vias that a segment can stand for. The figure per cut is therefore an upper bound. The check fails on a segment that matches no shape, on a line that cannot be parsed, on a table that does not end with a full line or whose row count differs from the resistor count in the solver's log beside it, and on a missing file.
+
+The limits come from the SG13G2 Process Specification, Rev. 1.2, section 2.15 (Maximum Current Densities). Condition A.v of its Attachment A (section 4) states that they hold for 11 years at 105 C with fewer than 0.01% failures. The tech LEF's ``DCCURRENTDENSITY`` values are the same, but the LEF has no narrow-wire rule and no value for Cont. The table lists the limits.
+
+==========================  ============  ==================================
+Layer                       Limit         Narrow wire
+==========================  ============  ==================================
+Metal1                      1 mA/um       0.36 mA up to 0.36 um wide
+Metal2 to Metal5            2 mA/um       0.6 mA up to 0.3 um wide
+TopMetal1                   15 mA/um
+TopMetal2                   16 mA/um
+Via1 to Via4                0.4 mA/cut
+TopVia1                     1.4 mA/cut
+TopVia2                     10 mA/cut
+==========================  ============  ==================================
+
+The specification's targets hold at 125 C, and the process specification gives neither a limit at 125 C nor a rule to derate its 105 C figures. The script carries them to 125 C by Black's equation, with the activation energy of 0.9 eV and current exponent of 2 that are usual for aluminium-copper lines. That is the project's assumption, not the kit's, and it gives a factor of 0.500 on every limit. A first version of the script judged the 105 C figures alone and ended with FAIL for the missing derating; its output is kept below, and the highest use of a 105 C limit, 23.83%, is 47.69% of the derated limits.
+
+The tables and the databases (``build/chip/final.odb``, ``build/correlator/final.odb``, identical to the copies that sign-off analysed) are those of the chip sign-off run of commit ``e900ef4``. Sign-off's analysis is static, at 1.2 V, with the power of each instance from the typical corner (``typ_1p20V_25C``) on the workload test in func mode, 70.66 mW for the chip and 19.31 mW for the correlator. ``make check-em THREADS=2`` judged 554,793 segments in about 33 s and printed, among others::
+
+   level       rail layer     segments     worst   limit unit     use % margin %  worst at, shape
+   chip        VDD  Metal1      168291    0.3300   1.385 mA/um    23.83    76.17  (378.910, 1262.520) Metal1 to (379.005, 1263.020) Metal1, cell pin, 0.26 um
+   chip        VDD  TopVia2       1553    1.9860  10.000 mA/cut   19.86    80.14  via at (335.420, 1505.055), via6_7_5000_13330_6_2_1960_1960, 1 cut(s)
+   chip        VSS  Metal1      162627    0.2332   1.000 mA/um    23.32    76.68  (343.605, 1364.580) Metal1 to (347.290, 1364.580) Metal1, special wire, 0.44 um
+   chip        VDD  223344 segments from build/signoff/chip/ir, matched to block pin 27, cell pin 10758, macro pin 5192, pad pin 130, special wire 170650, two shapes 6176, via 28524, via metal 1887
+   highest use of the 105 C limits: 23.83%
+   em_grid.py: FAIL (the kit's limits hold at 105 C and it gives no derating to the specification's 125 C)
+
+The table gives the worst density of each layer in mA/um for wires and mA per cut for vias, and its margin to the 105 C limit. Against the derated limits each use doubles, so the tightest layer, chip VDD Metal1, uses 47.69% (``make check-em`` after the derating, ``em_grid.py: PASS``). Every segment of both levels was matched to a shape, and none exceeds its 105 C limit. The margins of Metal1 on the chip's VDD (a 0.26 um cell pin stub) and of Metal2 (0.29 um via metal) are taken against the narrow-wire current, which is 1.385 and 2.069 mA/um at those widths.
+
+==========  ==========  =======  ==========  ========  ==========  ========
+Level       Layer       Limit    VDD worst   VDD       VSS worst   VSS
+                                             margin %              margin %
+==========  ==========  =======  ==========  ========  ==========  ========
+correlator  Metal1      1        0.1113      88.87     0.1073      89.27
+correlator  Via1        0.4      0.0096      97.61     0.0099      97.51
+correlator  Via2        0.4      0.0096      97.61     0.0099      97.51
+correlator  Via3        0.4      0.0096      97.61     0.0099      97.51
+correlator  Via4        0.4      0.0096      97.61     0.0099      97.51
+correlator  TopVia1     1.4      0.0239      98.29     0.0249      98.22
+correlator  TopMetal1   15       0.0000      100.00    0.0000      100.00
+chip        Metal1      1        0.3300      76.17     0.2332      76.68
+chip        Via1        0.4      0.0547      86.33     0.0560      86.00
+chip        Metal2      2        0.0143      99.31     0.0146      99.29
+chip        Via2        0.4      0.0505      87.37     0.0508      87.30
+chip        Metal3      2        0.1502      92.49     0.1164      94.18
+chip        Via3        0.4      0.0501      87.48     0.0512      87.20
+chip        Metal4      2        0.1504      92.48     0.1165      94.17
+chip        Via4        0.4      0.0553      86.19     0.0509      87.27
+chip        Metal5      2        0.1502      92.49     0.1164      94.18
+chip        TopVia1     1.4      0.0812      94.20     0.0718      94.87
+chip        TopMetal1   15       1.1102      92.60     0.9351      93.77
+chip        TopVia2     10       1.9860      80.14     1.8780      81.22
+chip        TopMetal2   16       1.5250      90.47     1.2150      92.41
+==========  ==========  =======  ==========  ========  ==========  ========
+
+The correlator's tightest spots are on its Metal1 rails, at (398.81, 189.00) for VDD and (469.68, 389.34) for VSS. On the chip they are a cell's VDD pin at (378.91, 1262.52), the VSS rail at (343.61, 1364.58) beside a 1 x 12 via stack, and the TopVia2 arrays at (335.42, 1505.06) for VDD and (2256.26, 1531.72) for VSS, each counted as a single cut. In the correlator, TopMetal1 carries no current because its straps are the pins over which sign-off feeds the partition.
+
+The check was run on broken copies of the tables in ``build/em/``, passed as make variables, and failed on each with exit status 1 from the script.
+
+==============  ===================================  ===============================================================
+Case            Bad input                            Result
+==============  ===================================  ===============================================================
+Over the limit  chip VDD, the worst TopMetal2        ``chip VDD TopMetal2 5686 1525.0000 16.000 mA/um 9531.25
+                segment's current multiplied by      -9431.25``, ``FAIL (chip VDD TopMetal2: 1 segment(s) over the
+                1000 (``EM_CHIP_IR=                  limit; ...)``
+                build/em/bad_current``)
+Truncated       correlator VSS cut off in            ``FAIL (build/em/bad_truncated/VSS.current.csv does not end
+                mid-line                             with a full line)``
+Short           correlator VDD cut to its first      ``FAIL (... holds 49999 segments, its log counts 57447
+                49,999 rows                          resistors)``
+Unparsed        correlator VDD, one current          ``FAIL (... line 2000 unparsed (could not convert string to
+                replaced by ``n/a``                  float: 'n/a'): ...)``
+Unmatched       correlator VDD, one Metal1           ``unmatched: Metal1 1``, ``FAIL (correlator VDD: 1 segment(s)
+                segment moved to (0.5, 0.5)          matched to no shape; ...)``
+Missing         a table directory or database        ``FAIL (build/em/missing/VDD.current.csv missing)``,
+                that does not exist                  ``FAIL (build/em/missing.odb missing)``
+==============  ===================================  ===============================================================
+
+The following was not checked:
+
+- The activation energy and current exponent of the kit's metal, which the kit does not give. The derating rests on the usual figures named above.
+- Currents at the slow corner. The tables hold typical power at 1.2 V, and the leakage at 125 C is not in them.
+- AC, peak and RMS currents, and every signal and clock net. Only the DC current of VDD and VSS is judged.
+- IOVDD and IOVSS, and the pads' own current, which sign-off leaves out.
+- The partition's TopMetal1 straps inside the partition, which sign-off treats as ideal supplies. At the top they appear only as the partition's pin shapes, and their current there is judged against those shapes.
+- Metal inside cells, SRAMs and pads beyond their pin shapes, and Cont, which appears in no table.
+- The exact cuts behind a merged via resistor. The figure per cut is an upper bound, as described above.
