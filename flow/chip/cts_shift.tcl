@@ -19,20 +19,23 @@ set_dont_use_cells
 # they are repaired here with the shift SDC.
 set ::clock_tree_built 1
 read_sdc_checked [lindex $::env(SDC_FILES) 1]
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 puts "cts_shift setup_wns_slow_before [format %.3f [sta::worst_slack -corner slow -max]]"
-puts "cts_shift hold_wns_fast_before [format %.3f [sta::worst_slack -corner fast -min]]"
+foreach corner {slow typ fast} {
+  puts "cts_shift hold_wns_${corner}_before [format %.3f [sta::worst_slack -corner $corner -min]]"
+}
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-puts "\n==== cts_shift: shift, fast corner, hold"
-report_checks -path_delay min -corner fast -group_path_count 3 -format end -digits 3
-puts "cts_shift hold_wns_fast [format %.3f [sta::worst_slack -corner fast -min]]"
+puts "\n==== cts_shift: shift, hold"
+report_checks -path_delay min -group_path_count 3 -format end -digits 3
+foreach corner {slow typ fast} {
+  puts "cts_shift hold_wns_$corner [format %.3f [sta::worst_slack -corner $corner -min]]"
+}
 puts "cts_shift setup_wns_slow [format %.3f [sta::worst_slack -corner slow -max]]"
 
 global_connect

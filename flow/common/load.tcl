@@ -18,16 +18,17 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 
-# Both corners stay loaded, so that repair sees setup at slow and hold
-# at fast in one session.
-define_corners slow fast
-read_liberty -corner slow $::env(LIB_SLOW)
-foreach lib $::env(MACRO_LIBS_SLOW) {
-  read_liberty -corner slow $lib
-}
-read_liberty -corner fast $::env(LIB_FAST)
-foreach lib $::env(MACRO_LIBS_FAST) {
-  read_liberty -corner fast $lib
+# Every corner stays loaded, so that repair sees setup at slow and hold
+# at all three in one session, as sign-off judges them.
+define_corners slow typ fast
+foreach {corner lib macro_libs} [list \
+    slow $::env(LIB_SLOW) $::env(MACRO_LIBS_SLOW) \
+    typ  $::env(LIB_TYP)  $::env(MACRO_LIBS_TYP) \
+    fast $::env(LIB_FAST) $::env(MACRO_LIBS_FAST)] {
+  read_liberty -corner $corner $lib
+  foreach macro_lib $macro_libs {
+    read_liberty -corner $corner $macro_lib
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -46,6 +47,12 @@ proc read_sdc_checked {file} {
   set misses [regexp -all -line {^\[WARNING STA-\d+\] .*(not found|no valid objects)} $log]
   if {$misses > 0} {
     error "$file: $misses constraints match nothing"
+  }
+
+  # The SDCs leave clocks ideal. Once the tree is built every clock is
+  # propagated, as sign-off times it.
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
   }
 }
 
