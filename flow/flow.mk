@@ -4,7 +4,7 @@
 # ============================================================================
 
 # A level is built with 'make LEVEL=name stage', stage being synth,
-# floorplan, pdn, place, cts, route, final or check, into build/LEVEL/
+# floorplan, pdn, place, cts, route, eco, final or check, into build/LEVEL/
 # with one database per stage. flow/LEVEL/config.mk sets the variables
 # below, and the stage drivers in flow/common/ run the level's hooks at
 # fixed points.
@@ -16,7 +16,13 @@
 #   CORE_AREA         core box in um (x0 y0 x1 y1)
 #   PLACE_DENSITY     global placement target density
 #   SCAN_CHAINS       chains stitched after global placement, 0 for none
-#   SIGNAL_LAYERS     signal routing layers (Metal1-Metal5)
+#   SIGNAL_LAYERS     signal layers of placement estimates (Metal1-Metal5)
+#   ROUTE_LAYERS      signal routing layers, SIGNAL_LAYERS by default
+#   CLOCK_LAYERS      clock routing layers, ROUTE_LAYERS by default
+#   CTS_ROOT_BUFFER   clock tree root buffer
+#   CTS_BUFFERS       clock tree buffers
+#   CTS_BUFFER_DISTANCE  clock tree buffer spacing in um
+#   ECO               1 to repair the routed database in an eco stage
 #   MACRO_LEFS        LEF views of macros and pads
 #   MACRO_LIBS_SLOW   Liberty views at the slow corner, likewise _FAST, _TYP
 #   MACRO_GDS         GDS of macros, merged into final.gds
@@ -32,9 +38,9 @@
 #   scan_stitch.py    place        replaces flow/common/scan_stitch.py
 #   place.tcl         place        replaces flow/common/place.tcl, and
 #                                  writes place.odb and place.def
-#   cts.tcl           cts          replaces flow/common/cts.tcl
+#   cts_tree.tcl      cts          after the tree, ahead of timing repair
 #   cts_shift.tcl     cts          after the tree, in a session of its own
-#   route.tcl         route        replaces flow/common/route.tcl
+#   route_diodes.tcl  route        replaces the input diodes
 #
 # Tcl hooks are sourced at global scope with the design loaded. Python
 # hooks run as 'openroad -python HOOK DB' and rewrite DB in place.
@@ -50,7 +56,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 ORPYTHON := openroad -python -no_init -no_splash -threads $(THREADS) -exit
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place cts route final check FORCE
+.PHONY: synth floorplan pdn place cts route eco final check FORCE
 
 ifneq ($(LEVEL),)
 
@@ -60,6 +66,10 @@ ifneq ($(LEVEL),)
 
 SCAN_CHAINS     ?= 0
 SIGNAL_LAYERS   ?= Metal1-Metal5
+CTS_ROOT_BUFFER ?= sg13g2_buf_8
+CTS_BUFFERS     ?= sg13g2_buf_4 sg13g2_buf_8
+CTS_BUFFER_DISTANCE ?= 100
+ECO             ?= 0
 MACRO_LEFS      ?=
 MACRO_LIBS_SLOW ?=
 MACRO_LIBS_FAST ?=
@@ -70,6 +80,9 @@ CHECK_DB        ?= $(BUILD)/place.odb
 MACRO_GDS       ?=
 
 include $(LEVEL_DIR)/config.mk
+
+ROUTE_LAYERS ?= $(SIGNAL_LAYERS)
+CLOCK_LAYERS ?= $(ROUTE_LAYERS)
 
 json_field = $(shell jq -r '$(1)' $(DESIGN_JSON))
 
@@ -90,16 +103,18 @@ DONT_USE_CELLS := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold \
 HOOKS_PY    := $(wildcard $(LEVEL_DIR)/macros.py) $(wildcard $(LEVEL_DIR)/pins.py)
 SCAN_STITCH := $(firstword $(wildcard $(LEVEL_DIR)/scan_stitch.py) flow/common/scan_stitch.py)
 PLACE_TCL   := $(firstword $(wildcard $(LEVEL_DIR)/place.tcl) flow/common/place.tcl)
-CTS_TCL     := $(firstword $(wildcard $(LEVEL_DIR)/cts.tcl) flow/common/cts.tcl)
+CTS_HOOKS   := $(wildcard $(LEVEL_DIR)/cts_tree.tcl)
 CTS_SHIFT   := $(wildcard $(LEVEL_DIR)/cts_shift.tcl)
-ROUTE_TCL   := $(firstword $(wildcard $(LEVEL_DIR)/route.tcl) flow/common/route.tcl)
+ROUTE_HOOKS := $(wildcard $(LEVEL_DIR)/route_diodes.tcl)
+FINAL_FROM  := $(if $(filter 1,$(ECO)),eco,route)
 VIEWS       := $(foreach corner,slow fast typ,$(BUILD)/$(DESIGN_TOP)_$(corner).lib)
 
 export LEVEL BUILD LEVEL_DIR THREADS PLATFORM_DIR DESIGN_TOP RTL_FILES
 export RTL_INCLUDES SDC_FILES DIE_AREA CORE_AREA PLACE_DENSITY
 export SCAN_CHAINS SIGNAL_LAYERS MACRO_LEFS MACRO_LIBS_SLOW MACRO_LIBS_FAST
 export MACRO_LIBS_TYP TECH_LEF CELL_LEF LIB_SLOW LIB_FAST LIB_TYP
-export DONT_USE_CELLS BUFFER_PORTS MACRO_GDS
+export DONT_USE_CELLS BUFFER_PORTS MACRO_GDS ROUTE_LAYERS CLOCK_LAYERS
+export CTS_ROOT_BUFFER CTS_BUFFERS CTS_BUFFER_DISTANCE FINAL_FROM
 
 # ============================================================================
 # Input digests
@@ -113,6 +128,7 @@ $(BUILD)/synth.inputs: FORCE
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.v FORCE
 	@flow/common/stamp.sh $@ $< flow/common/floorplan.tcl flow/common/load.tcl \
 	  $(LEVEL_DIR)/floorplan.tcl $(HOOKS_PY) $(MACRO_LEFS) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST) \
+	  $(MACRO_LIBS_TYP) \
 	  -- $(DIE_AREA) $(CORE_AREA) $(SCAN_CHAINS) $(SIGNAL_LAYERS) $(DONT_USE_CELLS) $(THREADS)
 
 $(BUILD)/pdn.inputs: $(BUILD)/floorplan.odb FORCE
@@ -126,16 +142,23 @@ $(BUILD)/place.inputs: $(BUILD)/pdn.odb FORCE
 	  $(BUFFER_PORTS) $(THREADS)
 
 $(BUILD)/cts.inputs: $(BUILD)/place.odb FORCE
-	@flow/common/stamp.sh $@ $< $(CTS_TCL) $(CTS_SHIFT) flow/common/report.tcl \
-	  flow/common/load.tcl $(SDC_FILES) \
-	  -- $(SIGNAL_LAYERS) $(DONT_USE_CELLS) $(THREADS)
+	@flow/common/stamp.sh $@ $< flow/common/cts.tcl $(CTS_HOOKS) $(CTS_SHIFT) \
+	  flow/common/report.tcl flow/common/load.tcl $(SDC_FILES) \
+	  -- $(SIGNAL_LAYERS) $(DONT_USE_CELLS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) \
+	  $(CTS_BUFFER_DISTANCE) $(THREADS)
 
 $(BUILD)/route.inputs: $(BUILD)/cts.odb FORCE
-	@flow/common/stamp.sh $@ $< $(ROUTE_TCL) flow/common/report.tcl \
+	@flow/common/stamp.sh $@ $< flow/common/route.tcl $(ROUTE_HOOKS) flow/common/report.tcl \
+	  flow/common/detail.tcl \
 	  flow/common/load.tcl $(SDC_FILES) $(PLATFORM_DIR)/rcx_patterns.rules \
-	  -- $(SIGNAL_LAYERS) $(DONT_USE_CELLS) $(THREADS)
+	  -- $(ROUTE_LAYERS) $(CLOCK_LAYERS) $(DONT_USE_CELLS) $(THREADS)
 
-$(BUILD)/final.inputs: $(BUILD)/route.odb FORCE
+$(BUILD)/eco.inputs: $(BUILD)/route.odb FORCE
+	@flow/common/stamp.sh $@ $< flow/common/eco.tcl flow/common/report.tcl flow/common/detail.tcl \
+	  flow/common/load.tcl $(SDC_FILES) $(PLATFORM_DIR)/rcx_patterns.rules \
+	  -- $(ROUTE_LAYERS) $(CLOCK_LAYERS) $(DONT_USE_CELLS) $(THREADS)
+
+$(BUILD)/final.inputs: $(BUILD)/$(FINAL_FROM).odb FORCE
 	@flow/common/stamp.sh $@ $< flow/common/final.tcl flow/common/stream.py \
 	  flow/common/load.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
 	  $(PLATFORM_DIR)/sg13g2.map $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(MACRO_GDS) \
@@ -156,6 +179,7 @@ pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb $(BUILD)/place.png
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds $(VIEWS)
 
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
@@ -182,11 +206,22 @@ $(BUILD)/place.png: $(BUILD)/place.odb
 	$(PYTHON_EXE) flow/common/picture.py $(BUILD)/place.def $@
 
 $(BUILD)/cts.odb: $(BUILD)/cts.inputs
-	$(OPENROAD) -log $(BUILD)/cts.log $(CTS_TCL)
+	$(OPENROAD) -log $(BUILD)/cts.log flow/common/cts.tcl
 	$(if $(CTS_SHIFT),$(OPENROAD) -log $(BUILD)/cts_shift.log $(CTS_SHIFT))
 
 $(BUILD)/route.odb: $(BUILD)/route.inputs
-	$(OPENROAD) -log $(BUILD)/route.log $(ROUTE_TCL)
+	$(OPENROAD) -log $(BUILD)/route.log flow/common/route.tcl
+
+# One round a mode, the functional mode last, each on the previous
+# round's database
+ECO_ORDER := $(wordlist 2,$(words $(SDC_FILES)),$(SDC_FILES)) $(firstword $(SDC_FILES))
+
+$(BUILD)/eco.odb: $(BUILD)/eco.inputs
+	rm -f $@
+	for sdc in $(ECO_ORDER); do \
+	  ECO_SDC=$$sdc $(OPENROAD) -log $(BUILD)/eco_$$(basename $$sdc .sdc).log \
+	    flow/common/eco.tcl || { rm -f $@; exit 1; }; \
+	done
 
 # The final database, DEF, netlists, abstract LEF and SPEF come from
 # one run.

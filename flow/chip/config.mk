@@ -50,7 +50,8 @@ MACRO_GDS = $(PAD_DIR)/gds/sg13g2_io.gds \
             $(PARTITION_DIR)/final.gds
 
 MACRO_LIBS_TYP = $(PAD_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-                 $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+                 $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) \
+                 $(PARTITION_DIR)/nanyuki_correlator_typ.lib
 
 $(STANDIN_VIEWS) &: flow/chip/placeholder_abstract.py rtl/nanyuki_correlator.sv
 	python3 flow/chip/placeholder_abstract.py --out $(STANDIN_DIR)
@@ -101,10 +102,33 @@ report: $(BUILD)/place.odb
 .PHONY: report
 
 # ----------------------------------------------------------------------------
-# Routing
+# Clock tree
 # ----------------------------------------------------------------------------
 
-# Detailed routing takes most of the chip's run time, so that stage alone
-# runs on eight threads. The count is fixed, since results follow it.
-$(BUILD)/route.inputs $(BUILD)/route.odb: private THREADS = 8
-$(BUILD)/route.odb: private OPENROAD = openroad -no_init -no_splash -threads 8 -exit
+# The register tree's latency counts in full against the 2 ns output
+# budgets of bist_pass, bist_fail and scan_out, so the tree is built of
+# sg13g2_buf_16 with a buffer every 300 um. Against sg13g2_buf_8 every
+# 100 um this took the mean slow arrival from 2.64 to 2.15 ns, and spacings
+# of 200 and 500 um gave 2.30 and 2.12 ns.
+CTS_ROOT_BUFFER     = sg13g2_buf_16
+CTS_BUFFERS         = sg13g2_buf_8 sg13g2_buf_16
+CTS_BUFFER_DISTANCE = 300
+
+# ----------------------------------------------------------------------------
+# Routing and ECO
+# ----------------------------------------------------------------------------
+
+# Metal1 stays for pin access only. The platform's Metal1 capacitance is a
+# placeholder of 1e-10, so wires there looked free to the estimates at
+# global route, and the first routed chip ran 500 um of Metal1 on some nets
+# (-9.2 ns after extraction against -0.19 ns at global route). Clocks use
+# Metal4 and Metal5, the layers of least resistance.
+ROUTE_LAYERS = Metal2-Metal5
+CLOCK_LAYERS = Metal4-Metal5
+ECO          = 1
+
+# Detailed routing takes most of the chip's run time, so the routing and
+# ECO stages run on eight threads. The count is fixed, since results
+# follow it.
+$(BUILD)/route.inputs $(BUILD)/route.odb $(BUILD)/eco.inputs $(BUILD)/eco.odb: private THREADS = 8
+$(BUILD)/route.odb $(BUILD)/eco.odb: private OPENROAD = openroad -no_init -no_splash -threads 8 -exit

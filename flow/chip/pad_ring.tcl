@@ -126,4 +126,55 @@ connect_by_abutment
 set pad_cells [get_cells -hierarchical -filter "ref_name =~ sg13g2_IOPad*"]
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} $pad_cells
 
+# ============================================================================
+# Port terminals
+# ============================================================================
+
+# The bond pads take the ports on TopMetal2, above the signal layers. Each
+# port is moved onto the Metal5 shape of its own pad's pin, a terminal of
+# the pad cell itself, so that every signal stays on Metal5 and below. The
+# bond pads, the pad pins and the supply terminals are not changed.
+set block [ord::get_db_block]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pad_iterm ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]
+        && [[$iterm getMTerm] getName] eq "pad"} {
+      set pad_iterm $iterm
+    }
+  }
+  if {$pad_iterm eq ""} {
+    error "port [$bterm getName] reaches no pad pin"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  set transform [[$pad_iterm getInst] getTransform]
+  set shapes 0
+  foreach mpin [[$pad_iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] ne $metal5} {
+        continue
+      }
+      set lower [odb::Point pad_pin_lower [$box xMin] [$box yMin]]
+      set upper [odb::Point pad_pin_upper [$box xMax] [$box yMax]]
+      $transform apply $lower
+      $transform apply $upper
+      set xs [lsort -integer [list [$lower x] [$upper x]]]
+      set ys [lsort -integer [list [$lower y] [$upper y]]]
+      odb::dbBox_create $bpin $metal5 [lindex $xs 0] [lindex $ys 0] [lindex $xs 1] [lindex $ys 1]
+      incr shapes
+    }
+  }
+  if {$shapes == 0} {
+    error "pad pin of [$bterm getName] has no Metal5 shape"
+  }
+  $bpin setPlacementStatus FIRM
+}
+
 remove_io_rows

@@ -5,7 +5,7 @@
 
 source flow/common/load.tcl
 
-read_db $build/route.odb
+read_db $build/$::env(FINAL_FROM).odb
 set_rc
 global_connect
 

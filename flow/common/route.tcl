@@ -5,10 +5,11 @@
 
 source flow/common/load.tcl
 source flow/common/report.tcl
+source flow/common/detail.tcl
 
 read_db $build/cts.odb
 set_rc
-set_routing_layers -signal $::env(SIGNAL_LAYERS)
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use_cells
 
 set ::clock_tree_built 1
@@ -21,23 +22,33 @@ unset_case_analysis [get_ports scan_en]
 
 # The top's wire reaches an input's first gate through the pin, and the
 # abstract carries no antenna area, so neither level's check_antennas
-# sees that gate. Each input gets its own diode beside the gate.
+# sees that gate. Each input gets its own diode beside the gate, unless
+# the level places its diodes itself.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT"} {
-    continue
-  }
-  set net [$bterm getNet]
-  set load [lindex [$net getITerms] 0]
-  if {$load eq ""} {
-    continue
-  }
-  set name input_diode_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
-  set diode [odb::dbInst_create $block $diode_master $name]
-  $diode setLocation {*}[[$load getInst] getLocation]
+
+proc add_diode {block master net name x y} {
+  set diode [odb::dbInst_create $block $master $name]
+  $diode setLocation $x $y
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect $net
+}
+
+if {[file exists $level_dir/route_diodes.tcl]} {
+  source $level_dir/route_diodes.tcl
+} else {
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    set load [lindex [$net getITerms] 0]
+    if {$load eq ""} {
+      continue
+    }
+    add_diode $block $diode_master $net input_diode_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _] \
+      {*}[[$load getInst] getLocation]
+  }
 }
 global_connect
 detailed_placement
@@ -73,38 +84,10 @@ estimate_parasitics -global_routing
 report_stage global_route
 
 # ----------------------------------------------------------------------------
-# Antennas and fill
+# Antennas, fill and detailed route
 # ----------------------------------------------------------------------------
 
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-check_antennas
-
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $fill_cells
-global_connect
-
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-
-set drc_report $build/route_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-
-# Diodes need room, so the fill comes out for each further round.
-set rounds 0
-while {[check_antennas] > 0 && $rounds < 3} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-  filler_placement $fill_cells
-  global_connect
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-  incr rounds
-}
-check_antennas -report_file $build/route_antennas.rpt
-
-set drc_text [read [open $drc_report]]
-puts "route drc_count [regexp -all -line {^\s*violation type} $drc_text]"
-puts "route antenna_rounds $rounds"
+route_details route
 
 write_db $build/route.odb
 write_def $build/route.def
@@ -113,11 +96,5 @@ write_def $build/route.def
 # Extraction and report
 # ----------------------------------------------------------------------------
 
-# The platform has one set of rules, read at both corners.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/route.spef
-read_spef -corner slow $build/route.spef
-read_spef -corner fast $build/route.spef
-
+extract_corners $build/route.spef
 report_stage route

@@ -1,0 +1,205 @@
+# ============================================================================
+# cts_tree.tcl
+# Chip tree edits: partition clocks, divider clock, MISO clear
+# ============================================================================
+
+# The latest arrival over the corners is the slow corner's
+proc pin_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc worst_pin_slack {pin min_max} {
+  set worst 1e9
+  foreach corner {slow typ fast} {
+    foreach path [find_timing_paths -to [get_pins $pin] -path_delay $min_max -scenes $corner] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+# ============================================================================
+# Partition clock pins
+# ============================================================================
+
+# The tree builder leaves each partition's clock pin where its sink
+# clusters fall, 0.3 to 0.6 ns after the point at which the partition's
+# own tree (max_clock_tree_path in its view) would put its registers on
+# the top's mean. Each pin is moved to a buffer of its own, fed from the
+# tree net that brings it closest to that point at the slow corner.
+proc clock_tree_path {lib_file} {
+  set text [read [open $lib_file]]
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
+          $text match value]} {
+    error "$lib_file: no max_clock_tree_path on the clock pin"
+  }
+  return $value
+}
+
+set partition_lib [lsearch -inline $::env(MACRO_LIBS_SLOW) *nanyuki_correlator_slow.lib]
+set partition_tree [clock_tree_path $partition_lib]
+set mean_slow [mean_clock_arrival clk_core slow]
+set target [expr {$mean_slow - $partition_tree}]
+puts [format "cts_tree partition_target %.3f (mean %.3f, partition tree %.3f)" \
+        $target $mean_slow $partition_tree]
+
+set block [ord::get_db_block]
+set clock_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+
+# Tree nets with room for one more load: the nearest ones, and the ones
+# whose drivers switch earliest, which lie near the root wherever they run
+proc tree_taps {block x y} {
+  set taps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 8} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    lappend taps [list $distance [get_property $pin arrival_max_rise] $net]
+  }
+  set nearest [lrange [lsort -integer -index 0 $taps] 0 15]
+  set earliest [lrange [lsort -real -index 1 $taps] 0 7]
+  return [lsort -unique [lmap tap [concat $nearest $earliest] {lindex $tap 2}]]
+}
+
+foreach partition [$block getInsts] {
+  if {[[$partition getMaster] getName] ne "nanyuki_correlator"} {
+    continue
+  }
+  set clock_iterm [$partition findITerm clk]
+  set pin_name [$partition getName]/clk
+  set before [pin_arrival $pin_name]
+  if {$before - $target < 0.05} {
+    puts [format "cts_tree %s clock %.3f kept" $pin_name $before]
+    continue
+  }
+
+  lassign [$clock_iterm getAvgXY] found pin_x pin_y
+  set old_net [$clock_iterm getNet]
+  set taps [tree_taps $block $pin_x $pin_y]
+  set name [regsub -all {[^A-Za-z0-9]+} [$partition getName] _]_clock
+  set buffer [odb::dbInst_create $block $clock_buffer $name]
+  set buffer_net [odb::dbNet_create $block ${name}_net]
+  $buffer_net setSigType CLOCK
+  $buffer setLocation $pin_x [expr {$pin_y - 20000}]
+  $buffer setPlacementStatus PLACED
+  $clock_iterm disconnect
+  $clock_iterm connect $buffer_net
+  [$buffer findITerm X] connect $buffer_net
+
+  # Each candidate is tried in place, since the wire from a far tap counts
+  # as much as the buffers before it.
+  set best ""
+  set best_error [expr {abs($before - $target) - 0.02}]
+  foreach net $taps {
+    if {$net eq $old_net} {
+      continue
+    }
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([pin_arrival $pin_name] - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+    [$buffer findITerm A] disconnect
+  }
+
+  # No tap beats the tree's own
+  if {$best eq ""} {
+    $clock_iterm disconnect
+    $clock_iterm connect $old_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffer_net
+    estimate_parasitics -placement
+    puts [format "cts_tree %s clock %.3f kept (%d taps tried)" $pin_name $before [llength $taps]]
+    continue
+  }
+  [$buffer findITerm A] connect $best
+  estimate_parasitics -placement
+  puts [format "cts_tree %s clock %.3f -> %.3f from %s (%d taps tried)" $pin_name $before \
+          [pin_arrival $pin_name] [$best getName] [llength $taps]]
+}
+
+# ============================================================================
+# Registers on trunk nets
+# ============================================================================
+
+# A register that the tree builder hangs on a trunk net sees the slew at
+# the end of that net's long wire (249 ps at the typical corner on the
+# sample clock divider). Such registers get a buffer of their own beside
+# the clock pin.
+set leaf_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set trunk_loads 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+      incr buffers
+    } elseif {[$master isSequential]} {
+      lappend registers $iterm
+    }
+  }
+  if {$buffers == 0} {
+    continue
+  }
+  foreach iterm $registers {
+    set name [regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]_clock
+    set buffer [odb::dbInst_create $block $leaf_buffer $name]
+    set buffer_net [odb::dbNet_create $block ${name}_net]
+    $buffer_net setSigType CLOCK
+    $buffer setLocation {*}[[$iterm getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $buffer_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffer_net
+    incr trunk_loads
+  }
+}
+puts "cts_tree trunk_register_buffers $trunk_loads"
+global_connect
+estimate_parasitics -placement
+
+# ============================================================================
+# MISO register clear
+# ============================================================================
+
+# spi_cs_n clears the SPI frame logic, and the falling-edge MISO register
+# must see the clear's release after its own falling edge, later than the
+# rising-edge registers need it for recovery. Its clear pin alone gets a
+# delay chain, so that the other clear pins keep their recovery slack.
+set miso_clear u_spi_slave.miso_bit\$_DFF_NP0_/RESET_B
+set delay_count 0
+while {[worst_pin_slack $miso_clear min] < 0.1 && $delay_count < 8} {
+  lassign [[[$block findInst u_spi_slave.miso_bit\$_DFF_NP0_] findITerm RESET_B] getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $miso_clear] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name miso_clear_delay_$delay_count -net_name miso_clear_$delay_count
+  estimate_parasitics -placement
+  incr delay_count
+}
+puts [format "cts_tree miso_clear_delays %d removal %.3f recovery %.3f" $delay_count \
+        [worst_pin_slack $miso_clear min] [worst_pin_slack $miso_clear max]]
+if {$delay_count > 0} {
+  set_dont_touch [get_cells miso_clear_delay_*]
+}

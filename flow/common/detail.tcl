@@ -1,0 +1,46 @@
+# ============================================================================
+# detail.tcl
+# Antenna repair, fill, detailed route and extraction
+# ============================================================================
+
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Diodes need room, so the fill comes out for each further round.
+proc route_details {stage} {
+  global build fill_cells
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  filler_placement $fill_cells
+  global_connect
+
+  set drc_report $build/${stage}_drc.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+
+  set rounds 0
+  while {[check_antennas] > 0 && $rounds < 3} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    incr rounds
+  }
+  check_antennas -report_file $build/${stage}_antennas.rpt
+
+  set drc_text [read [open $drc_report]]
+  puts "$stage drc_count [regexp -all -line {^\s*violation type} $drc_text]"
+  puts "$stage antenna_rounds $rounds"
+}
+
+# The platform has one set of rules, read at every corner.
+proc extract_corners {spef} {
+  global process_corner_defined
+  if {![info exists process_corner_defined]} {
+    define_process_corner -ext_model_index 0 nominal
+    set process_corner_defined 1
+  }
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow typ fast} {
+    read_spef -corner $corner $spef
+  }
+}

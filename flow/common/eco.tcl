@@ -1,0 +1,146 @@
+# ============================================================================
+# eco.tcl
+# Repair of one mode on the routed database
+# ============================================================================
+
+source flow/common/load.tcl
+source flow/common/report.tcl
+source flow/common/detail.tcl
+
+set sdc $::env(ECO_SDC)
+set mode [regsub {^[^_]*_} [file rootname [file tail $sdc]] {}]
+set source_db [expr {[file exists $build/eco.odb] ? "$build/eco.odb" : "$build/route.odb"}]
+
+read_db $source_db
+set_rc
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_dont_use_cells
+
+extract_corners $build/eco_${mode}_before.spef
+set ::clock_tree_built 1
+read_sdc_checked $sdc
+
+# ----------------------------------------------------------------------------
+# Misses before repair
+# ----------------------------------------------------------------------------
+
+proc report_mode {stage} {
+  global mode
+  set figures {}
+  lappend figures setup_slow [sta::worst_slack -corner slow -max]
+  foreach corner {slow typ fast} {
+    lappend figures hold_$corner [sta::worst_slack -corner $corner -min]
+  }
+  foreach {name value} $figures {
+    puts [format "eco_%s %s_%s %.3f" $mode $stage $name $value]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  return $figures
+}
+
+puts "\n==== eco $mode: $source_db"
+set before [report_mode before]
+set worst 1e9
+foreach {name value} $before {
+  set worst [expr {min($worst, $value)}]
+}
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco_$mode electrical_before $electrical"
+
+if {$worst >= 0.02 && $electrical == 0} {
+  puts "eco_$mode nothing to repair"
+  write_db $build/eco.odb
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair with extracted parasitics
+# ----------------------------------------------------------------------------
+
+# Pins of every net, to find after legalisation the nets whose pins were
+# changed, added or moved
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] \
+                       [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+set block [ord::get_db_block]
+set pins_before [net_pins $block]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+
+# Unchanged cells are locked while the new and resized ones are legalised,
+# so that only their nets need new wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The detailed router cannot read back its own wires to the off-grid pins
+# of SRAMs, pads and partitions (DRT-1010, non-orthogonal wire), so those
+# nets are routed again in every round, with the nets whose pins changed.
+proc on_macro {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match PAD* [$master getType]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set pins_after [net_pins $block]
+set changed 0
+set macro_nets 0
+dict for {name terms} $pins_after {
+  set net [$block findNet $name]
+  set moved [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms}]
+  set macro [on_macro $net]
+  if {($moved || $macro) && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed $moved
+  incr macro_nets [expr {$macro && !$moved}]
+}
+puts "eco_$mode nets_rerouted $changed macro_nets $macro_nets"
+global_route -end_incremental -congestion_report_file $build/eco_${mode}_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed route and extraction
+# ----------------------------------------------------------------------------
+
+route_details eco_$mode
+global_connect
+write_db $build/eco.odb
+
+extract_corners $build/eco_${mode}_after.spef
+report_mode after
