@@ -30,6 +30,11 @@ set_max_fanout 8 [current_design]
 # Test clock select and reset bypass
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds spi_cs_n low through scan, since a high select clears
+# the SPI frame registers and would cut every chain through them. Its clear
+# therefore never switches in this mode.
+set_case_analysis 0 [get_ports spi_cs_n]
+
 # ============================================================================
 # Ports: drivers and loads
 # ============================================================================

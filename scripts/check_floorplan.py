@@ -43,7 +43,7 @@ RULES = {
         "halo_um": 10.0,
         # South and middle rows mirrored, pins up; north row upright, pins down
         "macro_orients": ("R0", "MX"),
-        # Ports end on their bond pads, on the side of their pad
+        # Ports stand on their pads' own pin, Metal5 at the pad's outer edge
         "pin_sides": {
             "west": ["fe_a_i", "fe_a_q", "fe_b_i", "fe_b_q"],
             "north": ["fe_a_clk", "fe_b_clk", "clk_core", "rst_n", "irq", "epoch"],
@@ -53,7 +53,8 @@ RULES = {
             ],
             "south": ["scan_in", "scan_out"],
         },
-        "pin_layers": ("TopMetal2",),
+        "pin_layers": ("Metal5",),
+        "pad_terminals": True,
         "signal_top_layer": "Metal5",
         "supply_layers": ("TopMetal1", "TopMetal2"),
         "scan_chains": 4,
@@ -141,7 +142,7 @@ def check_macros(block, rules, report):
     report.result("keep-outs", problems, f"halo {rules['halo_um']} um")
 
 
-def pin_side(box, die):
+def pin_side(box, die, pad_terminal):
     if box.yMin() <= die.yMin():
         return "south"
     if box.yMax() >= die.yMax():
@@ -150,8 +151,8 @@ def pin_side(box, die):
         return "west"
     if box.xMax() >= die.xMax():
         return "east"
-    # A bond pad terminal stands inside the seal ring, nearest its own side.
-    if box.getTechLayer().getName() == "TopMetal2":
+    # A pad terminal stands inside the pad ring, nearest its own side.
+    if pad_terminal:
         gaps = {
             "south": box.yMin() - die.yMin(), "north": die.yMax() - box.yMax(),
             "west": box.xMin() - die.xMin(), "east": die.xMax() - box.xMax(),
@@ -177,7 +178,7 @@ def check_pins(block, rules, report):
             sides.append(f"{name} not placed")
             continue
         for box in boxes:
-            side = pin_side(box, die)
+            side = pin_side(box, die, rules.get("pad_terminals", False))
             want = expected.get(base_name(name), "no side in the rules")
             if side != want:
                 sides.append(f"{name} on {side}, wanted {want}")
