@@ -70,7 +70,7 @@ An SPI frame that is under way while the core is in reset, or that began while i
 3.3 SPI domain
 --------------
 
-The SPI domain has no reset of its own. Raising ``spi_cs_n`` ends the frame: the bit counter and shift register are cleared, and a frame cut short is discarded with no effect. A command that was complete when ``spi_cs_n`` rose is carried out exactly once, whatever the timing of the rise.
+The SPI domain has no reset of its own. Raising ``spi_cs_n`` ends the frame and clears the bit counter and shift register. A frame cut before its command is complete, at the 24th rising edge of a read or the 56th of a write, has no effect. A command that was complete when ``spi_cs_n`` rose is carried out exactly once, whatever the timing of the rise. A read cut during its turnaround or data is therefore still carried out in the core, and only its data is lost.
 
 3.4 Modes
 ---------
@@ -102,7 +102,7 @@ Write    56        command ``0x02`` (8), word address (16), data (32)
 Read     64        command ``0x03`` (8), word address (16), turnaround (8), data (32)
 =======  ========  ======================================================================
 
-During the read turnaround the host sends any value, and the chip reads the register or memory word. The chip drives read data bit 31 after the falling edge that follows the 32nd rising edge, and the host samples it on the 33rd rising edge. A frame with another command byte, a frame that ends before its last bit, and any bits beyond the last are ignored. A write takes effect after its 56th rising edge. ``spi_miso`` is 0 except while read data bits are driven.
+During the read turnaround the host sends any value, and the chip reads the register or memory word. The chip drives read data bit 31 after the falling edge that follows the 32nd rising edge, and the host samples it on the 33rd rising edge. A frame with another command byte and any bits beyond the last are ignored. A frame that ends before its last bit is ignored only if its command was not yet complete (section 3.3). A write takes effect after its 56th rising edge. ``spi_miso`` is 0 except while read data bits are driven.
 
 4.2 Timing
 ----------
@@ -121,26 +121,126 @@ Parameter                                         Value
 
 The first rising edge of a frame follows the falling edge of ``spi_cs_n`` by at least 3 ns, as at the ordinary SCLK rate. Frames may follow each other with the minimum gap, and every write is carried out once and in order.
 
-4.3 Accesses that meet
+4.3 Requests that meet
 ----------------------
 
-Where a host access meets the datapath on one memory or register, the outcome is fixed. The table lists each case.
+Wherever two requests can meet on one register, memory word or other resource, the outcome is fixed. The tables of this section give every such case, grouped by resource. Requests to different registers or memories are independent, and their order is free. The Test column names the run of the chip testbench (``+test=NAME``) that checks the outcome. An entry *unit* with a section number names a unit testbench as the design specification describes it in that section, and *none* means that no testbench checks the case.
 
-=====================================================  ==========================================================================
-Case                                                   Outcome
-=====================================================  ==========================================================================
-Host read of a dump window while records are written   The datapath wins, the host read waits and completes within the turnaround
-Host read of the loop state while the loop runs        The loop wins, the host read waits; a queued update is returned as the word's value
-Host write of the loop state of a tracking channel     Held until no update of that channel is in the loop or its write queue, then written; later updates start from the written state
-Host access to the table while the engine runs         Refused: reads return 0, writes are dropped, ``STICKY.TABLE_REFUSED`` is set
-Host write to a coefficient while a commit is pending  Dropped, ``STICKY.COEF_REFUSED`` is set
-Epoch while the engine runs                            No snapshot for that epoch, ``STICKY.EPOCH_SKIPPED`` is set
-Sweep ends while the host holds the published map      The new map and result are not published, ``IRQ_STATUS.OVERRUN`` is set
-MBIST start while channels, timer or engine are busy   Refused, ``STICKY.MBIST_REFUSED`` is set
-Memory window access or enable write during MBIST      Refused, ``STICKY.MBIST_BLOCKED`` is set (section 6.4)
-Hardware sets a status bit as the host clears it       The bit stays set
-Two ``CH_START`` writes before the start sample         The second replaces the first
-=====================================================  ==========================================================================
+4.3.1 SPI frames and the command crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every frame carries one command, and the core carries out one command at a time. At 20 MHz a command completes at least 1.28 us after the previous one (half an SCLK period, 100 ns of select high, the 3 ns lead and 23 SCLK periods). The core answers a command within 28 core cycles (274 ns), so a command never reaches the core while the one before is still pending. The table lists the cases of the frame logic.
+
+================================================  ==================  ==========================================================================
+Case                                              Test                Outcome
+================================================  ==================  ==========================================================================
+Select raised before the command is complete      ``spi``, ``reset``  No effect. A read is complete at its 24th rising edge and a write at its 56th.
+Select raised during a read's turnaround or data  ``spi``             The read is carried out in the core and its data is lost. A refused read still sets its sticky bit (``STICKY.TABLE_REFUSED`` or ``STICKY.MBIST_BLOCKED``), which no test checks.
+Bits beyond the last bit of a frame               ``spi``             Ignored. The command is carried out once and ``spi_miso`` stays 0.
+Unknown command byte                              ``spi``             The frame is ignored and ``spi_miso`` stays 0.
+Frames at the minimum gap                         ``spi``             Every command is carried out once and in order.
+Window answer later than the read turnaround      unit 6.4.9          Cannot occur, since every window answers within 16 cycles (design specification sections 6.2.6, 6.2.7 and 6.3.7). If it did, the read would return 0 and the next command would replace the outstanding access.
+================================================  ==================  ==========================================================================
+
+4.3.2 Registers
+~~~~~~~~~~~~~~~
+
+A register write takes effect at the end of the core cycle in which the command reaches the register file, so logic that uses the register in that cycle sees the old value. The pulses that a write sends to other units follow one cycle later (design specification section 6.4.5). The table lists the cases on one register.
+
+=============================================================================  ===========  ==========================================================================
+Case                                                                           Test         Outcome
+=============================================================================  ===========  ==========================================================================
+Hardware set and host clear of one bit in one cycle                            unit 6.4.9   The bit stays set. This holds for every bit of ``IRQ_STATUS`` and ``STICKY``.
+``IRQ_STATUS.RESULT`` cleared in the cycle that a result is published          unit 6.4.9   ``RESULT`` stays set, the new map stays held and no release is sent.
+``IRQ_STATUS`` bit 0 written in the last cycle of a run whose map is not held  none         The last cycle is cycle 7,188 (design specification section 6.3.2). The release reaches the engine one cycle after the new map is published and releases it. ``RESULT`` then reads 1 while ``ENG_STATUS`` bit 2 reads 0, so the next run publishes over this map and result without ``OVERRUN``. The host avoids the case by writing 1 to bit 0 only to clear a ``RESULT`` that it has read as 1.
+Release in the last cycle of a run whose map is held                           unit 6.3.10  That run drops its result and sets ``OVERRUN``, and the next run publishes.
+``LOOP_LATENCY`` write in the cycle of a latency report                        unit 6.4.9   The register is cleared and then takes the report.
+``COEF`` or ``ENG_REF`` write while a commit is pending                        ``engine``   Dropped, ``STICKY.COEF_REFUSED`` is set.
+``ENG_COMMIT`` while a commit is pending                                       none         The commit stays pending, and no status bit is set.
+``EPOCH_CTRL`` or ``ENG_CTRL`` write in the cycle of an epoch                  none         The epoch follows the value before the write.
+``ENG_CTRL`` cleared during a run                                              none         The run completes and publishes or drops its result as usual. Later epochs start no run.
+``EPOCH_PERIOD`` write while the timer runs                                    none         The new period applies from the next sample. If it is at most the current count plus one, the epoch comes at the next sample, and later epochs follow the new period. A period below 4,096 is not refused, and 0 or 1 gives an epoch at every sample.
+``LOOP_CTRL`` write while records are in the loop                              none         Each record takes the gains and the loop enable as they stand in its cycle 5 (design specification section 6.2.4).
+Two writes to one register in successive frames                                ``spi``      Carried out in order, and the later value stays.
+Write to a read-only register                                                  none         Ignored, with no status bit. The read-only registers are ``ID``, ``STATUS``, ``SAMPLE_COUNT``, ``ENG_STATUS``, ``RESULT_*``, ``SWEEP_CYCLES``, ``ENG_CYCLES``, ``MBIST_STATUS``, ``MBIST_CYCLES`` and ``SNAPSHOT``.
+Read of a write-only register                                                  ``spi``      Reads 0. The write-only registers are ``CH_START``, ``ENG_COMMIT``, ``MBIST_CTRL`` and the channel registers.
+Access to an address outside the map                                           ``spi``      Reads 0 and ignores writes, with no status bit. Register addresses below 0x0400 are decoded in full. The windows decode only their upper address bits, so 0x0C00 to 0x0FFF, 0x1A00 to 0x1BFF and 0x1E00 to 0xFFFF lie outside the map. Loop state words 8 to 255 (0x1C10 to 0x1DFF) also read 0 and ignore writes.
+=============================================================================  ===========  ==========================================================================
+
+4.3.3 Memories and the datapath
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the dump and loop state macros the datapath wins and the host access waits within the read turnaround. The heading table and the active score bank are busy in every cycle of a run, so the host is refused there. The table lists the cases.
+
+================================================================  ===========  ==========================================================================
+Case                                                              Test         Outcome
+================================================================  ===========  ==========================================================================
+Host read of a dump window while records are written              unit 6.2.8   The record write wins. The read is issued in the first cycle without a write to that macro and returns the word as it stands then, at most 12 cycles after the request.
+Host reads of the two halves of one dump word                     none         Each half is a separate frame. A record written to the same ring slot between them gives halves of two records. A slot is written again 32 code epochs later in the master rings and 16 in the slave ring.
+Host write to a dump or score window                              ``spi``      Ignored and answered, not refused.
+Host read of the loop state while the loop runs                   ``loop``     The loop wins and the host read waits. A queued update of the word is written back first, so the read returns the newest state, at most 13 cycles after the request.
+Host write of the loop state while the loop updates that channel  ``loop``     The high-half write is held while a record of the channel is between the loop's input register and its write queue, while an update of the channel is queued, and while any record is in loop cycles 4 and 5. It then sets the word and the channel's current offset, which reaches the partition in the next cycle. Earlier updates of the channel are overwritten, and later records start from the written state. The write completes at most 16 cycles after the request.
+Host and loop write the loop state in one cycle                   ``loop``     Cannot occur. The hold keeps the host write out of every cycle in which the loop writes its queue or its offset port.
+Low-half writes to two words before a high-half write             unit 6.2.8   One staging register serves every word, so the high-half write takes the last low half written, whatever its word. With no low-half write since reset it takes 0.
+Host reads of the two halves of one loop state word               none         An update between the two frames gives halves of two states.
+Host access to the table while the engine runs                    ``engine``   Refused. Reads return 0, writes are dropped and ``STICKY.TABLE_REFUSED`` is set.
+Host access to the table in the cycle a run starts                unit 6.3.10  Served. A write reaches the table before the first read of the run.
+Host read of the score window across a bank swap                  none         Returns the word of the bank published in the cycle that the request reaches the engine. The banks never swap while the map is held.
+Epoch while the engine runs                                       unit 6.3.10  No snapshot for that epoch, ``STICKY.EPOCH_SKIPPED`` is set.
+Run ends while the host holds the published map                   ``engine``   The new map and result are not published, ``IRQ_STATUS.OVERRUN`` is set, and the next run writes the same bank again.
+Coefficient write at the snapshot of an epoch                     ``engine``   A ``COEF`` or ``ENG_REF`` write changes only the shadow set, which reaches the working set through a commit. Such a write is refused while a commit is pending, so the set loaded at a snapshot is always the committed one.
+Commit in the cycle of a snapshot                                 none         The commit stays pending and loads at the next snapshot.
+Offset update in the cycle of a snapshot                          unit 6.3.10  The snapshot takes the channel's offset from before the update. This holds for a loop update and for a host write of the loop state.
+================================================================  ===========  ==========================================================================
+
+4.3.4 Channel control
+~~~~~~~~~~~~~~~~~~~~~
+
+A channel start takes effect at the next sample and a stop at once. The table lists the cases.
+
+========================================================================  ====  ==========================================================================
+Case                                                                      Test  Outcome
+========================================================================  ====  ==========================================================================
+Channel register write while the channel runs                             none  The write waits until the channel leaves its dump stage and is used from its next sample, one to four core cycles after the write.
+``CH_ENABLE`` set of a running channel                                    none  No effect, and the channel is not restarted.
+``CH_ENABLE`` clear in the cycle of a set or armed start of that channel  none  The clear wins. An armed start that fires in that cycle is used up.
+Two ``CH_START`` writes before the start sample                           none  The second replaces the first.
+``CH_START`` write in the cycle its earlier arm fires                     none  The earlier arm fires and the new one stays armed.
+``CH_START`` mask that holds running channels                             none  Those channels restart from code and carrier phase 0.
+Channel stopped while its record is in flight                             none  The record still reaches the dump rings and the slave loop, which updates the loop state as usual.
+========================================================================  ====  ==========================================================================
+
+4.3.5 Memory BIST
+~~~~~~~~~~~~~~~~~
+
+The block covers the span from an accepted start until one cycle after the BIST enable falls (section 6.4). The table lists the cases.
+
+=============================================================================  =========  ==========================================================================
+Case                                                                           Test       Outcome
+=============================================================================  =========  ==========================================================================
+MBIST start while channels run or a start is armed                             ``mbist``  Refused, ``STICKY.MBIST_REFUSED`` is set.
+MBIST start with ``EPOCH_CTRL`` or ``ENG_CTRL`` set, or while the engine runs  ``mbist``  Refused, ``STICKY.MBIST_REFUSED`` is set.
+MBIST start while the slave loop holds a record or a queued update             none       Refused, ``STICKY.MBIST_REFUSED`` is set. A queued update drains in the first cycle without a loop read.
+MBIST start while a test runs                                                  none       Refused, ``STICKY.MBIST_REFUSED`` is set, and the test goes on.
+MBIST start while a host access is pending                                     none       Cannot occur. The start is itself a host command, and the command before it has been answered (section 4.3.1). A loop state write still in the write queue keeps the loop from idle, and the start is then refused.
+Memory window access or enable write during MBIST                              ``mbist``  Refused, ``STICKY.MBIST_BLOCKED`` is set. A read returns 0. The enable writes are a write of 1 to any ``CH_ENABLE`` bit, any ``CH_START`` write, and a write of 1 to ``EPOCH_CTRL`` or ``ENG_CTRL``, and each is dropped whole.
+Other register access during MBIST                                             ``mbist``  Served as usual.
+=============================================================================  =========  ==========================================================================
+
+4.3.6 Core reset
+~~~~~~~~~~~~~~~~
+
+A core reset acts at once and ends two ``clk_core`` edges after ``rst_n`` rises (section 3.2). The table lists the requests that can meet it.
+
+=====================================================================  ==================  ==========================================================================
+Case                                                                   Test                Outcome
+=====================================================================  ==================  ==========================================================================
+SPI frame during a core reset or across its release                    ``reset``           Ignored to its end. A write is dropped and a read returns 0.
+SPI frame beginning in the first ``clk_core`` cycle after the release  ``spi``, ``reset``  Served.
+Core reset while a complete command crosses into ``clk_core``          none                The command is carried out if it reached the register file before the reset, and is lost otherwise. Either way the reset then sets every register to its reset value.
+Core reset while a run publishes its result                            ``scan``            Nothing is published, and every register reads its reset value.
+Core reset during MBIST                                                none                The test stops at once and its results and pads clear. The macros keep a partial background.
+=====================================================================  ==================  ==========================================================================
 
 5. Register map
 ===============
@@ -238,12 +338,12 @@ When ``EPOCH_CTRL`` bit 0 is set, a measurement epoch occurs every ``EPOCH_PERIO
 
 The shadow coefficient set (``ENG_REF`` and ``COEF``) is written by the host and committed by ``ENG_COMMIT``. At the next epoch's snapshot a committed set becomes the working set, and ``STATUS.commit pending`` clears. The working set never changes during a sweep.
 
-Two score banks alternate. One holds the published map that the host reads through the score window, and the engine accumulates in the other. At the end of a sweep, if the host has released the published map, the new map and its result are published, the banks swap and ``IRQ_STATUS.RESULT`` is set. Clearing ``IRQ_STATUS.RESULT`` releases the map. If the host still holds the map, the new result is dropped, ``IRQ_STATUS.OVERRUN`` is set and the next sweep reuses the same bank. After reset no map is held.
+Two score banks alternate. One holds the published map that the host reads through the score window, and the engine accumulates in the other. At the end of a sweep, if the host has released the published map, the new map and its result are published, the banks swap and ``IRQ_STATUS.RESULT`` is set. Clearing ``IRQ_STATUS.RESULT`` releases the map, and the host writes that bit only after reading it as 1 (section 4.3.2). If the host still holds the map, the new result is dropped, ``IRQ_STATUS.OVERRUN`` is set and the next sweep reuses the same bank. After reset no map is held.
 
 6.4 Memory BIST
 ---------------
 
-A write of 1 to ``MBIST_CTRL`` starts a March C- test of all seven macros at once, if ``CH_ENABLE`` is 0, no start is armed, ``EPOCH_CTRL`` and ``ENG_CTRL`` are 0 and the engine is idle. Otherwise the start is refused. From an accepted start until one cycle after the BIST enable falls, the chip refuses every memory window access (reads return 0) and every write that would set ``CH_ENABLE``, ``CH_START``, ``EPOCH_CTRL`` or ``ENG_CTRL``. The run takes under 15,000 cycles. ``bist_pass`` and ``bist_fail`` are low from the start until the end, and then show the result until the next start or reset. ``MBIST_STATUS`` gives the fail flag of each macro, numbered as in the table, and ``IRQ_STATUS.MBIST_DONE`` is set at the end.
+A write of 1 to ``MBIST_CTRL`` starts a March C- test of all seven macros at once, if ``CH_ENABLE`` is 0, no start is armed, ``EPOCH_CTRL`` and ``ENG_CTRL`` are 0, the engine is idle, the slave loop holds no record and no queued update, and no test is running. Otherwise the start is refused and ``STICKY.MBIST_REFUSED`` is set. From an accepted start until one cycle after the BIST enable falls, the chip refuses every memory window access (reads return 0) and every write that would set ``CH_ENABLE``, ``CH_START``, ``EPOCH_CTRL`` or ``ENG_CTRL``. The run takes under 15,000 cycles. ``bist_pass`` and ``bist_fail`` are low from the start until the end, and then show the result until the next start or reset. ``MBIST_STATUS`` gives the fail flag of each macro, numbered as in the table, and ``IRQ_STATUS.MBIST_DONE`` is set at the end.
 
 =====  ================  ==================================
 Index  Macro             Instance of
@@ -262,4 +362,11 @@ The test leaves its last background in every macro, so the host reloads the head
 6.5 Interrupt and epoch pads
 ----------------------------
 
-``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both set. ``irq`` and ``epoch`` change only at the ``clk_core`` edge that follows a rising edge of the sample clock by one core cycle, and are valid at the pads within 20 ns of the next rising edge of ``fe_a_clk``.
+``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both set. ``irq`` and ``epoch`` change only at the ``clk_core`` edge that follows a rising edge of the sample clock by one core cycle. At the pads they are settled 20 ns before the next rising edge of ``fe_a_clk`` at its pad, which is the output delay of 20 ns to the sample clock.
+
+7. Basis of the outcomes
+========================
+
+The outcomes of section 4.3 were read from the RTL of ``spi_slave``, ``register_file``, ``dump_store``, ``slave_loop``, ``ambiguity_engine``, ``mbist_controller``, ``epoch_timer``, ``sample_capture``, ``reset_sync``, ``sync_2ff`` and ``nanyuki_chip``, and from the configuration path of ``nanyuki_correlator``. The rest of ``nanyuki_correlator``, ``mbist_port``, ``ambiguity_engine_product``, ``ambiguity_engine_weight``, and the SRAM, clock and pad wrappers were not read for it.
+
+The Test column comes from reading the chip testbench runs ``workload``, ``engine``, ``spi``, ``reset``, ``loop``, ``correlator``, ``mbist``, ``mbist_fault`` and ``scan`` and the testbench's pad monitor. The front-end source model and the bench's own engine and channel models were not read. The unit entries rest on the design specification's description of each unit testbench. The host and engine unit testbenches were checked against it by search only, and the slave loop unit testbench was not read. None of these runs was repeated for this section.
