@@ -90,3 +90,23 @@ handoff: build/chip/chip.gds build/chip/final.v build/chip/final.spef \
 	cp build/correlator/final.spef $(HANDOFF)/correlator/nanyuki_correlator.spef
 	cp constraints/correlator_*.sdc $(HANDOFF)/correlator/
 	ls -l $(HANDOFF)/chip $(HANDOFF)/correlator
+
+# ----------------------------------------------------------------------------
+# Hand-off documents
+# ----------------------------------------------------------------------------
+
+# Pinout and scan chain tables of doc/handoff.rst, generated from the routed
+# chip, and the pinout checked against the finished GDS. Inputs are not
+# rebuilt here, so a missing one fails.
+HANDOFF_CHIP_DB      ?= build/chip/final.odb
+HANDOFF_CHIP_GDS     ?= build/chip/chip.gds
+HANDOFF_CHIP_NETLIST ?= build/chip/final.v
+HANDOFF_PARTITION_NETLIST ?= build/correlator/final.v
+
+.PHONY: handoff-docs
+
+handoff-docs:
+	$(CHECK_PYTHON) scripts/handoff/pinout.py $(HANDOFF_CHIP_DB) doc/handoff_pinout.rst
+	python3 scripts/handoff/scan_chains.py --out doc/handoff_scan_chains.csv \
+	  --summary doc/handoff_scan_chains.rst $(HANDOFF_CHIP_NETLIST) $(HANDOFF_PARTITION_NETLIST)
+	$(PYTHON_EXE) scripts/handoff/check_pinout.py $(HANDOFF_CHIP_GDS) doc/handoff_pinout.rst
