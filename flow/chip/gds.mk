@@ -5,7 +5,8 @@
 
 # Included by the top Makefile after flow/flow.mk. 'make chip-gds' turns the
 # routed build/chip/final.gds into build/chip/chip.gds, and
-# 'make chip-gds-density' runs the kit's density rules on the result.
+# 'make chip-gds-density' runs the kit's density rules on the result, and
+# 'make chip-antenna-strict' the kit's antenna rules without diode credit.
 
 CHIP_GDS_DIR  := build/chip
 CHIP_DIE_AREA := $(shell sed -n 's/^DIE_AREA *= *//p' flow/chip/config.mk)
@@ -14,7 +15,7 @@ KIT_KLAYOUT   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 SEALRING_PY   := $(KIT_KLAYOUT)/tech/scripts/sealring.py
 GDS_THREADS   ?= 4
 
-.PHONY: chip-gds chip-gds-density FORCE
+.PHONY: chip-gds chip-gds-density chip-antenna-strict FORCE
 
 ifneq ($(LEVEL),chip)
 $(CHIP_GDS_DIR)/final.gds:
@@ -63,3 +64,11 @@ chip-gds: $(CHIP_GDS_DIR)/chip.gds
 # threads. Any marker fails the target.
 chip-gds-density: $(CHIP_GDS_DIR)/chip.gds
 	THREADS=$(GDS_THREADS) $(PYTHON_EXE) flow/chip/gds_density.py $< $(CHIP_GDS_DIR)/density
+
+# ----------------------------------------------------------------------------
+# Antennas without diode credit
+# ----------------------------------------------------------------------------
+
+# About 17 minutes at two threads. Any marker fails the target.
+chip-antenna-strict: $(CHIP_GDS_DIR)/chip.gds
+	THREADS=2 $(PYTHON_EXE) flow/chip/antenna_strict.py $< $(CHIP_GDS_DIR)/antenna_strict
