@@ -1,6 +1,6 @@
 # ============================================================================
 # cts_tree.tcl
-# Chip tree edits: partition clocks, divider clock, MISO clear
+# Chip tree edits: early clock taps, trunk loads, MISO clear
 # ============================================================================
 
 # The latest arrival over the corners is the slow corner's
@@ -19,32 +19,10 @@ proc worst_pin_slack {pin min_max} {
 }
 
 # ============================================================================
-# Partition clock pins
+# Moving a clock pin to an earlier tap
 # ============================================================================
 
-# The tree builder leaves each partition's clock pin where its sink
-# clusters fall, 0.3 to 0.6 ns after the point at which the partition's
-# own tree (max_clock_tree_path in its view) would put its registers on
-# the top's mean. Each pin is moved to a buffer of its own, fed from the
-# tree net that brings it closest to that point at the slow corner.
-proc clock_tree_path {lib_file} {
-  set text [read [open $lib_file]]
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
-          $text match value]} {
-    error "$lib_file: no max_clock_tree_path on the clock pin"
-  }
-  return $value
-}
-
-set partition_lib [lsearch -inline $::env(MACRO_LIBS_SLOW) *nanyuki_correlator_slow.lib]
-set partition_tree [clock_tree_path $partition_lib]
-set mean_slow [mean_clock_arrival clk_core slow]
-set target [expr {$mean_slow - $partition_tree}]
-puts [format "cts_tree partition_target %.3f (mean %.3f, partition tree %.3f)" \
-        $target $mean_slow $partition_tree]
-
 set block [ord::get_db_block]
-set clock_buffer [[ord::get_db] findMaster sg13g2_buf_16]
 
 # Tree nets with room for one more load: the nearest ones, and the ones
 # whose drivers switch earliest, which lie near the root wherever they run
@@ -73,33 +51,32 @@ proc tree_taps {block x y} {
   return [lsort -unique [lmap tap [concat $nearest $earliest] {lindex $tap 2}]]
 }
 
-foreach partition [$block getInsts] {
-  if {[[$partition getMaster] getName] ne "nanyuki_correlator"} {
-    continue
-  }
-  set clock_iterm [$partition findITerm clk]
-  set pin_name [$partition getName]/clk
+# Puts the clock pin behind a buffer of its own, fed from the tree net
+# that brings the pin closest to the target arrival at the slow corner.
+# Each candidate is tried in place, since the wire from a far tap counts
+# as much as the buffers before it. The pin stays where it is when no tap
+# does better.
+proc retap {block iterm target master label} {
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   set before [pin_arrival $pin_name]
-  if {$before - $target < 0.05} {
-    puts [format "cts_tree %s clock %.3f kept" $pin_name $before]
-    continue
+  if {abs($before - $target) < 0.05} {
+    puts [format "cts_tree %s clock %.3f kept, target %.3f" $pin_name $before $target]
+    return
   }
 
-  lassign [$clock_iterm getAvgXY] found pin_x pin_y
-  set old_net [$clock_iterm getNet]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set old_net [$iterm getNet]
   set taps [tree_taps $block $pin_x $pin_y]
-  set name [regsub -all {[^A-Za-z0-9]+} [$partition getName] _]_clock
-  set buffer [odb::dbInst_create $block $clock_buffer $name]
+  set name ${label}_clock
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set buffer_net [odb::dbNet_create $block ${name}_net]
   $buffer_net setSigType CLOCK
-  $buffer setLocation $pin_x [expr {$pin_y - 20000}]
+  $buffer setLocation {*}[[$iterm getInst] getLocation]
   $buffer setPlacementStatus PLACED
-  $clock_iterm disconnect
-  $clock_iterm connect $buffer_net
+  $iterm disconnect
+  $iterm connect $buffer_net
   [$buffer findITerm X] connect $buffer_net
 
-  # Each candidate is tried in place, since the wire from a far tap counts
-  # as much as the buffers before it.
   set best ""
   set best_error [expr {abs($before - $target) - 0.02}]
   foreach net $taps {
@@ -116,20 +93,97 @@ foreach partition [$block getInsts] {
     [$buffer findITerm A] disconnect
   }
 
-  # No tap beats the tree's own
   if {$best eq ""} {
-    $clock_iterm disconnect
-    $clock_iterm connect $old_net
+    $iterm disconnect
+    $iterm connect $old_net
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $buffer_net
     estimate_parasitics -placement
-    puts [format "cts_tree %s clock %.3f kept (%d taps tried)" $pin_name $before [llength $taps]]
-    continue
+    puts [format "cts_tree %s clock %.3f kept, target %.3f (%d taps tried)" $pin_name $before \
+            $target [llength $taps]]
+    return
   }
   [$buffer findITerm A] connect $best
   estimate_parasitics -placement
-  puts [format "cts_tree %s clock %.3f -> %.3f from %s (%d taps tried)" $pin_name $before \
-          [pin_arrival $pin_name] [$best getName] [llength $taps]]
+  puts [format "cts_tree %s clock %.3f -> %.3f, target %.3f, from %s (%d taps tried)" $pin_name \
+          $before [pin_arrival $pin_name] $target [$best getName] [llength $taps]]
+}
+
+set mean_slow [mean_clock_arrival clk_core slow]
+puts [format "cts_tree register_mean %.3f" $mean_slow]
+
+# ============================================================================
+# Partition clock pins
+# ============================================================================
+
+# The tree builder leaves each partition's clock pin where its sink
+# clusters fall, 0.3 to 0.6 ns after the point at which the partition's
+# own tree (max_clock_tree_path in its view) would put its registers on
+# the top's mean.
+proc clock_tree_path {lib_file} {
+  set text [read [open $lib_file]]
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
+          $text match value]} {
+    error "$lib_file: no max_clock_tree_path on the clock pin"
+  }
+  return $value
+}
+
+set partition_lib [lsearch -inline $::env(MACRO_LIBS_SLOW) *nanyuki_correlator_slow.lib]
+set partition_tree [clock_tree_path $partition_lib]
+foreach partition [$block getInsts] {
+  if {[[$partition getMaster] getName] eq "nanyuki_correlator"} {
+    retap $block [$partition findITerm clk] [expr {$mean_slow - $partition_tree}] sg13g2_buf_16 \
+      [regsub -all {[^A-Za-z0-9]+} [$partition getName] _]
+  }
+}
+
+# ============================================================================
+# Output port registers
+# ============================================================================
+
+# An output pad takes 4.3 to 4.9 ns into 10 pF at the slow corner, so the
+# registers behind the 2 ns output budgets of scan_out, bist_pass and
+# bist_fail must launch early. Each is moved to 0.4 ns before the mean,
+# inside the 500 ps that the clock check allows a port register.
+set port_registers {}
+foreach port [get_ports {scan_out[*] bist_pass bist_fail}] {
+  foreach path [find_timing_paths -to $port -path_delay max -scenes slow] {
+    set start [get_property $path startpoint]
+    set start_name [get_full_name $start]
+    if {[string match */* $start_name]} {
+      lappend port_registers $start_name
+    }
+  }
+}
+foreach pin_name [lsort -unique $port_registers] {
+  regexp {^(.*)/([^/]+)$} $pin_name match inst_name mterm_name
+  set inst [$block findInst $inst_name]
+  retap $block [$inst findITerm $mterm_name] [expr {$mean_slow - 0.4}] sg13g2_buf_8 \
+    [regsub -all {[^A-Za-z0-9]+} $inst_name _]
+}
+
+# ============================================================================
+# SPI test clock
+# ============================================================================
+
+# In test mode the SPI clock mux passes clk_core, and the SPI registers
+# then stand the mux and their own tree after the mux's input, 1.1 ns
+# after the mean at slow. The MISO register launches on the falling edge
+# into the 10 ns shift budget, so the test clock input is moved earlier
+# by that offset less 0.5 ns. The offset is read in this mode on the
+# functional input, since the test input's arc is disabled here.
+set mux [get_cells u_spi_slave.u_clock_mux.u_cell]
+set miso_clock [pin_arrival {u_spi_slave.miso_bit$_DFF_NP0_/CLK}]
+set mux_output [pin_arrival [get_full_name [get_pins -of_objects $mux -filter "direction == output"]]]
+set mux_input [pin_arrival [get_full_name $mux]/A0]
+set test_input [pin_arrival [get_full_name $mux]/A1]
+set offset [expr {$test_input + ($miso_clock - $mux_input) - $mean_slow}]
+puts [format "cts_tree spi_test_clock offset %.3f (mux %.3f, tree %.3f)" $offset \
+        [expr {$mux_output - $mux_input}] [expr {$miso_clock - $mux_output}]]
+if {$offset > 0.6} {
+  retap $block [[$block findInst [get_full_name $mux]] findITerm A1] \
+    [expr {$test_input - ($offset - 0.5)}] sg13g2_buf_8 spi_test
 }
 
 # ============================================================================

@@ -105,33 +105,23 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# The detailed router cannot read back its own wires to the off-grid pins
-# of SRAMs, pads and partitions (DRT-1010, non-orthogonal wire), so those
-# nets are routed again in every round, with the nets whose pins changed.
-proc on_macro {net} {
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [string match PAD* [$master getType]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
+# The detailed router can neither read back its own wires to the off-grid
+# pins of SRAMs, pads and partitions (DRT-1010) nor reach pins whose
+# neighbours have changed (DRT-1231), so every signal net is routed again
+# from the guides.
 set pins_after [net_pins $block]
 set changed 0
-set macro_nets 0
 dict for {name terms} $pins_after {
-  set net [$block findNet $name]
-  set moved [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms}]
-  set macro [on_macro $net]
-  if {($moved || $macro) && [$net getWire] ne "NULL"} {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms} {
+    incr changed
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr changed $moved
-  incr macro_nets [expr {$macro && !$moved}]
 }
-puts "eco_$mode nets_rerouted $changed macro_nets $macro_nets"
+puts "eco_$mode nets_changed $changed"
 global_route -end_incremental -congestion_report_file $build/eco_${mode}_congestion.rpt
 
 # ----------------------------------------------------------------------------
