@@ -32,7 +32,7 @@ passed() {
 
 step correlator_build make LEVEL=correlator final
 if passed correlator_build; then
-  step correlator_signoff signoff run signoff/correlator.toml
+  step correlator_signoff signoff run signoff/correlator.toml -j 8
 fi
 
 # ----------------------------------------------------------------------------
@@ -43,7 +43,8 @@ if passed correlator_build; then
   step chip_build make LEVEL=chip final chip-gds
 fi
 if passed chip_build; then
-  step chip_signoff signoff run signoff/chip.toml
+  step chip_signoff signoff run signoff/chip.toml -j 8
+  step chip_antenna make chip-antenna-strict
 fi
 
 # ----------------------------------------------------------------------------
@@ -54,6 +55,7 @@ step fourstate make fourstate fourstate-netlist
 step scan_shift make scan-shift
 step checks make checks
 step handoff make handoff
+step handoff_docs make handoff-docs
 
 # ----------------------------------------------------------------------------
 # Summary
