@@ -46,8 +46,8 @@ proc tree_taps {block x y} {
     set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
     lappend taps [list $distance [get_property $pin arrival_max_rise] $net]
   }
-  set nearest [lrange [lsort -integer -index 0 $taps] 0 15]
-  set earliest [lrange [lsort -real -index 1 $taps] 0 7]
+  set nearest [lrange [lsort -integer -index 0 $taps] 0 11]
+  set earliest [lrange [lsort -real -index 1 $taps] 0 5]
   return [lsort -unique [lmap tap [concat $nearest $earliest] {lindex $tap 2}]]
 }
 
@@ -71,7 +71,7 @@ proc retap {block iterm target master label} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set buffer_net [odb::dbNet_create $block ${name}_net]
   $buffer_net setSigType CLOCK
-  $buffer setLocation {*}[[$iterm getInst] getLocation]
+  $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   $iterm disconnect
   $iterm connect $buffer_net
