@@ -150,17 +150,17 @@ set port_registers {}
 foreach port [get_ports {scan_out[*] bist_pass bist_fail}] {
   foreach path [find_timing_paths -to $port -path_delay max -scenes slow] {
     set start [get_property $path startpoint]
-    set start_name [get_full_name $start]
-    if {[string match */* $start_name]} {
-      lappend port_registers $start_name
+    if {[string match */* [get_full_name $start]]} {
+      lappend port_registers [sta::sta_to_db_inst [get_cells -of_objects $start]]
     }
   }
 }
-foreach pin_name [lsort -unique $port_registers] {
-  regexp {^(.*)/([^/]+)$} $pin_name match inst_name mterm_name
-  set inst [$block findInst $inst_name]
-  retap $block [$inst findITerm $mterm_name] [expr {$mean_slow - 0.4}] sg13g2_buf_8 \
-    [regsub -all {[^A-Za-z0-9]+} $inst_name _]
+foreach inst [lsort -unique $port_registers] {
+  if {[$inst findITerm CLK] eq "NULL"} {
+    error "port register [$inst getName] has no CLK pin"
+  }
+  retap $block [$inst findITerm CLK] [expr {$mean_slow - 0.4}] sg13g2_buf_8 \
+    [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
 }
 
 # ============================================================================
@@ -182,7 +182,7 @@ set offset [expr {$test_input + ($miso_clock - $mux_input) - $mean_slow}]
 puts [format "cts_tree spi_test_clock offset %.3f (mux %.3f, tree %.3f)" $offset \
         [expr {$mux_output - $mux_input}] [expr {$miso_clock - $mux_output}]]
 if {$offset > 0.6} {
-  retap $block [[$block findInst [get_full_name $mux]] findITerm A1] \
+  retap $block [[sta::sta_to_db_inst $mux] findITerm A1] \
     [expr {$test_input - ($offset - 0.5)}] sg13g2_buf_8 spi_test
 }
 
