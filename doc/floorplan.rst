@@ -27,7 +27,7 @@ Pin channel            60.5     Master dump pins facing the partitions' north ed
 North SRAMs, R0        191.3    Master dumps 0 and 1, flush with the east edge
 =====================  =======  ==========================================================================
 
-The master dumps stand at the east edge so that the master dump writer at the east end of the band reaches both pin edges. The passage in the middle of the middle row carries the snapshot, configuration and BIST connections between the bands. Its place follows the connection counts of section 1.2. The south row leaves 32 um at its east end, where the register file can reach down to the core edge. The strip west of the first partition is kept for sample capture, which the design specification puts beside the front-end pads, but timing-driven placement puts most capture registers near the middle of the slave loop strip, where the sample bus reaches both partitions. The front-end inputs have three core cycles, so their pads do not pull the registers west.
+The master dumps stand at the east edge so that the master dump writer at the east end of the band reaches both pin edges. The passage in the middle of the middle row carries the snapshot, configuration and BIST connections between the bands. Its place follows the connection counts of section 1.2. The south row leaves 32 um at its east end. Less the halo that strip is narrower than the least row, so it holds no cells and serves as a routing channel. The strip west of the first partition is kept for sample capture, which the design specification puts beside the front-end pads, but timing-driven placement puts most capture registers near the middle of the slave loop strip, where the sample bus reaches both partitions. The front-end inputs have three core cycles, so their pads do not pull the registers west.
 
 1.1 Placement rules
 -------------------
@@ -97,7 +97,7 @@ The core ring takes 16.5 um (4.5 um from the core, two 5 um rings with 2 um betw
 3. Pad ring
 ===========
 
-Each side has twelve 80 um pads, spread evenly by ``place_pads`` over the 2,050 um between the corner cells, with I/O filler in every 84 um gap. No pad abuts another, because the kit's supply pads break spacing rules where they touch a neighbour. A 70 x 70 um bond pad stands outside each pad. Core supply pairs sit next to the logic that draws the most current, and each I/O pair sits among the outputs it feeds.
+Each side has twelve 80 um pads, spread evenly by ``place_pads`` over the 1,960 um between the corner cells, with I/O filler in every 76.9 um gap. No pad abuts another, because the kit's supply pads break spacing rules where they touch a neighbour. A 70 x 70 um bond pad stands outside each pad. Core supply pairs sit next to the logic that draws the most current, and each I/O pair sits among the outputs it feeds.
 
 The table gives the pad order along each side.
 

@@ -20,7 +20,7 @@ The design is not signed off. Both levels have been taken to GDS, and the correl
 File in ``build/handoff/``                                 Contents
 =========================================================  =====================================================================
 ``chip/nanyuki_chip.gds``                                  Chip layout with seal ring and fill (``build/chip/chip.gds``)
-``chip/nanyuki_chip.lef``                                  Chip abstract, with every port on its bond pad
+``chip/nanyuki_chip.lef``                                  Chip abstract, with every port on its pad's Metal5 pin
 ``chip/nanyuki_chip.v``                                    Routed netlist of the top, each partition copy an instance
 ``chip/nanyuki_chip.spef``                                 Parasitics of the top, extracted at nominal RC
 ``chip/chip_func.sdc``                                     Constraints, functional mode
@@ -42,7 +42,7 @@ Liberty views are handed over for the partition only. The chip's own Liberty vie
 2. Pinout
 =========
 
-Every pad is an ``sg13g2_IOPad`` cell of the kit with a bond pad on its outer edge. Each side has one core supply pair (``VDD``, ``VSS``, 1.2 V) and one I/O supply pair (``IOVDD``, ``IOVSS``, 3.3 V), and the north side has a second core pair. Inputs are ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``, specified into 10 pF. The functions of the signal pads are given in *NANYUKI-HDG Ports, Registers and Timing*, section 2. Each port's pin is the TopMetal2 shape of its bond pad, labelled with the port name, and each supply bond pad is labelled with its supply.
+Every pad is an ``sg13g2_IOPad`` cell of the kit with a bond pad on its outer edge. Each side has one core supply pair (``VDD``, ``VSS``, 1.2 V) and one I/O supply pair (``IOVDD``, ``IOVSS``, 3.3 V), and the north side has a second core pair. Inputs are ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``, specified into 10 pF. The functions of the signal pads are given in *NANYUKI-HDG Ports, Registers and Timing*, section 2. Each port's pin is the Metal5 shape of its own pad cell's pin at the pad's outer edge, beside its bond pad, and is labelled there with the port name. Each supply bond pad is labelled with its supply.
 
 .. include:: handoff_pinout.rst
 

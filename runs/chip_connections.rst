@@ -111,3 +111,29 @@ Not checked
 ===========
 
 The unit of a cell without a prefix rests on the vote alone and was not compared with the RTL hierarchy, which the flattened netlist no longer holds. The message for a database with partitions but no SRAMs was not seen, since no such database exists. On the placed database, 664 cells found no vote, so their nets count them as a unit named ``unattributed``, and a crossing's x is the mean of its pins rather than a routed path.
+
+Placement with the middle passage
+=================================
+
+The same count on the placed chip of the floorplan with the passage in the middle of the middle row (``build/chip/place.odb`` of commit ``b9eba03``'s scripts)::
+
+   Row y 1118.88 to 1237.66 um. Crossing nets: 266, 149 with their mean pin x inside a macro of the row.
+
+   below                        above  nets  blocked  x min  x mean  x max
+   slave_loop              slave_loop   116      102    113     802   1475
+   ambiguity_engine        slave_loop    38       15    874    1072   1420
+   ambiguity_engine        dump_store    34        0    877     942   1053
+   register_file           slave_loop    10        5    942    1116   1307
+
+The table compares the two placements.
+
+=======================================  ================  ==================
+Middle row                               East passage      Middle passage
+=======================================  ================  ==================
+Nets crossing                            352               266
+Mean pin x over a macro of the row       341               149
+Crossings in the passage's x range       0                 115
+Register file to slave loop crossings    28 (28 blocked)   10 (5 blocked)
+=======================================  ================  ==================
+
+The placer now draws the register file and the engine's crossing nets to the passage, and the register file's nets to the slave loop, which the design review of the changed floorplan feared would detour round the loop state, cross at 942 to 1,307 um. Most of the remaining blocked crossings belong to the slave loop's own nets between its cells near the engine and those in the strip, spread from 113 to 1,475 um. Routing decides how far those run.
