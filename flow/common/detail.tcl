@@ -31,7 +31,9 @@ proc route_details {stage} {
   puts "$stage antenna_rounds $rounds"
 }
 
-# The platform has one set of rules, read at every corner.
+# The platform's rules are nominal. Capacitance is scaled by 1.12 at the
+# slow corner and 0.88 at the fast one, as sign-off does, so that repair
+# sees the slow corner's longer wires.
 proc extract_corners {spef} {
   global process_corner_defined
   if {![info exists process_corner_defined]} {
@@ -40,7 +42,13 @@ proc extract_corners {spef} {
   }
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef
-  foreach corner {slow typ fast} {
-    read_spef -corner $corner $spef
+  set applied 1.0
+  foreach {corner factor} {slow 1.12 fast 0.88 typ 1.0} {
+    set step [expr {$factor / $applied}]
+    adjust_rc -cc_factor $step -gndc_factor $step
+    set applied $factor
+    set corner_spef [file rootname $spef]_$corner.spef
+    write_spef $corner_spef
+    read_spef -corner $corner $corner_spef
   }
 }
