@@ -7,7 +7,20 @@ source flow/common/load.tcl
 
 read_db $build/$::env(FINAL_FROM).odb
 set_rc
+
+# global_connect leaves dont-touch cells alone, so cells placed as
+# dont-touch in earlier stages are tied with the flag lifted for the call.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 
 # ----------------------------------------------------------------------------
 # Layout views
