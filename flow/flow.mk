@@ -142,7 +142,7 @@ $(BUILD)/place.inputs: $(BUILD)/pdn.odb FORCE
 	  $(BUFFER_PORTS) $(THREADS)
 
 $(BUILD)/cts.inputs: $(BUILD)/place.odb FORCE
-	@flow/common/stamp.sh $@ $< flow/common/cts.tcl $(CTS_HOOKS) $(CTS_SHIFT) \
+	@flow/common/stamp.sh $@ $< flow/common/cts.tcl $(CTS_HOOKS) $(CTS_SHIFT) flow/common/repair.tcl \
 	  flow/common/report.tcl flow/common/load.tcl $(SDC_FILES) \
 	  -- $(SIGNAL_LAYERS) $(DONT_USE_CELLS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) \
 	  $(CTS_BUFFER_DISTANCE) $(THREADS)
@@ -155,6 +155,7 @@ $(BUILD)/route.inputs: $(BUILD)/cts.odb FORCE
 
 $(BUILD)/eco.inputs: $(BUILD)/route.odb FORCE
 	@flow/common/stamp.sh $@ $< flow/common/eco.tcl flow/common/report.tcl flow/common/detail.tcl \
+	  flow/common/repair.tcl \
 	  flow/common/load.tcl $(SDC_FILES) $(PLATFORM_DIR)/rcx_patterns.rules \
 	  -- $(ROUTE_LAYERS) $(CLOCK_LAYERS) $(DONT_USE_CELLS) $(THREADS)
 

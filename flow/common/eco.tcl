@@ -6,6 +6,7 @@
 source flow/common/load.tcl
 source flow/common/report.tcl
 source flow/common/detail.tcl
+source flow/common/repair.tcl
 
 set sdc $::env(ECO_SDC)
 set mode [regsub {^[^_]*_} [file rootname [file tail $sdc]] {}]
@@ -47,7 +48,10 @@ foreach {name value} $before {
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco_$mode electrical_before $electrical"
 
-if {$worst >= 0.02 && $electrical == 0} {
+set removal [llength [removal_misses 0.0]]
+puts "eco_$mode removal_before $removal"
+
+if {$worst >= 0.02 && $electrical == 0 && $removal == 0} {
   puts "eco_$mode nothing to repair"
   write_db $build/eco.odb
   exit
@@ -88,6 +92,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
+repair_removal eco_$mode 0.05 {}
 
 # Unchanged cells are locked while the new and resized ones are legalised,
 # so that only their nets need new wires.
