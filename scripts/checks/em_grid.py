@@ -12,6 +12,9 @@ from collections import Counter, defaultdict
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import database  # noqa: E402
+
 # Limits
 # SG13G2 Process Specification, Rev. 1.2, section 2.15 (Maximum Current
 # Densities) with measurement condition A.v of section 4 (Attachment A). They
@@ -72,20 +75,7 @@ BUCKET_UM = 10.0
 GRID_SHAPES = ("special wire", "via metal", "block pin")
 
 
-def fail(message):
-    print(f"em_grid.py: FAIL ({message})")
-    sys.exit(1)
-
-
-def read_block(path):
-    if not os.path.isfile(path):
-        fail(f"{path} missing")
-    database = odb.dbDatabase.create()
-    odb.read_db(database, path)
-    chip = database.getChip()
-    if chip is None or chip.getBlock() is None:
-        fail(f"{path} holds no design")
-    return chip.getBlock()
+fail = database.fail_with("em_grid.py")
 
 
 # ============================================================================
@@ -378,7 +368,7 @@ def main(arguments):
           f"{'limit':>7} {'unit':<6} {'use %':>7} {'margin %':>8}  worst at, shape")
     for index in range(0, len(arguments), 3):
         level, db_path, ir_dir = arguments[index:index + 3]
-        block = read_block(db_path)
+        block = database.read_block(db_path, fail)
         pitch = node_pitches(block.getTech(), block.getDbUnitsPerMicron())
         for rail in RAILS:
             net = block.findNet(rail)

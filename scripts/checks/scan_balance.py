@@ -9,6 +9,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import database  # noqa: E402
+
 CHAINS = 4
 BALANCE = 0.05
 BUFFERS = ("sg13g2_buf_*", "sg13g2_dlygate*")
@@ -24,20 +27,7 @@ class Broken(Exception):
     pass
 
 
-def fail(message):
-    print(f"scan_balance.py: FAIL ({message})")
-    sys.exit(1)
-
-
-def read_block(path):
-    if not os.path.isfile(path):
-        fail(f"{path} missing")
-    database = odb.dbDatabase.create()
-    odb.read_db(database, path)
-    chip = database.getChip()
-    if chip is None or chip.getBlock() is None:
-        fail(f"{path} holds no design")
-    return chip.getBlock()
+fail = database.fail_with("scan_balance.py")
 
 
 def plain(name):
@@ -166,8 +156,8 @@ def chip_chains(block, partition, segments):
 
 
 def main(chip_path, partition_path):
-    chip = read_block(chip_path)
-    partition = read_block(partition_path)
+    chip = database.read_block(chip_path, fail)
+    partition = database.read_block(partition_path, fail)
     name = partition.getName()
     copies = sorted(plain(inst.getName()) for inst in chip.getInsts()
                     if inst.getMaster().getName() == name)

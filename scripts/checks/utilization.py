@@ -8,25 +8,15 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import database  # noqa: E402
+
 # The specification's 56%, read as 54% to 57% of the chip's core
 LOW = 0.54
 HIGH = 0.57
 
 
-def fail(message):
-    print(f"utilization.py: FAIL ({message})")
-    sys.exit(1)
-
-
-def read_block(path):
-    if not os.path.isfile(path):
-        fail(f"{path} missing")
-    database = odb.dbDatabase.create()
-    odb.read_db(database, path)
-    chip = database.getChip()
-    if chip is None or chip.getBlock() is None:
-        fail(f"{path} holds no design")
-    return chip.getBlock()
+fail = database.fail_with("utilization.py")
 
 
 def area(master, dbu):
@@ -50,8 +40,8 @@ def cell_area(block):
 
 
 def main(chip_path, partition_path):
-    chip = read_block(chip_path)
-    partition = read_block(partition_path)
+    chip = database.read_block(chip_path, fail)
+    partition = database.read_block(partition_path, fail)
     dbu = chip.getDbUnitsPerMicron()
     core = chip.getCoreArea()
     core_area = core.dx() * core.dy() / dbu ** 2

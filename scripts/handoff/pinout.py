@@ -9,6 +9,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "checks"))
+import database  # noqa: E402
+
 PAD_MASTER = "sg13g2_IOPad"
 BOND_MASTER = "bondpad_"
 BOND_LAYER = "TopMetal2"
@@ -25,20 +28,7 @@ SIDES = [
 ]
 
 
-def fail(message):
-    print(f"pinout.py: FAIL ({message})")
-    sys.exit(1)
-
-
-def read_block(path):
-    if not os.path.isfile(path):
-        fail(f"{path} missing")
-    database = odb.dbDatabase.create()
-    odb.read_db(database, path)
-    chip = database.getChip()
-    if chip is None or chip.getBlock() is None:
-        fail(f"{path} holds no design")
-    return chip.getBlock()
+fail = database.fail_with("pinout.py")
 
 
 def digest(path):
@@ -134,7 +124,7 @@ def table(header, rows, right=()):
 
 
 def main(database_path, output_path):
-    block = read_block(database_path)
+    block = database.read_block(database_path, fail)
     dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
 
