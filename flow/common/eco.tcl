@@ -89,7 +89,20 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# repair_design stops on a net whose load is a dont-touch cell (RSZ-3006),
+# such as the MISO clear's delay chain, so the flag is lifted for it.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 repair_design
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 repair_removal eco_$mode 0.05 {}
