@@ -69,6 +69,24 @@ In ``test_mode`` a clock mux wrapper replaces ``spi_sclk`` by ``clk_core``, so e
 
 The SPI domain has no synchronizer, because SCLK runs only inside frames. Its bit counter and shift register are cleared asynchronously while ``spi_cs_n`` is high, and the release is timed as a recovery check from ``spi_cs_n`` to the first SCLK rising edge. A frame-valid flag, cleared asynchronously by the core reset, is set at the first rising edge of a frame, so a frame that overlaps a core reset is ignored to its end and the next frame is served. The request toggle, the held command registers and the ready synchronizer are reset by the core reset only, so raising ``spi_cs_n`` never disturbs a crossing in flight. No port accepts a transfer while the logic behind it is in reset.
 
+The clear from ``spi_cs_n`` is timed against both SCLK edges. Select changes at most 22 ns after a falling edge, and its release must reach the rising-edge frame registers a recovery time before the next rising edge, 25 ns after the falling edge at 20 MHz. That leaves about 3 ns plus the SCLK tree's latency for the pad, the inverter and the clear's wiring, so the frame logic stands beside the east pads. Select may also change right at a falling edge (0 ns), and the falling-edge MISO register must then see the release only after its own clock edge has passed, a removal check against SCLK's latency to that register. The two checks pull the clear in opposite directions only at that one register, so its clear pin alone is fed through a delay chain, placed by the clock tree stage until removal is met at every corner, and the other clear pins keep their recovery slack.
+
+In ``test_mode`` the tester holds ``spi_cs_n`` low, because a high select clears the frame registers, which stand on scan chain 1. The shift constraints therefore hold the clear constant. ``rst_n`` reaches the reset synchronizer's own clear pins straight from its pad in that mode, ahead of the clock tree, and each clear pin that misses removal against the 0 ns input budget gets a delay cell in the ECO rounds.
+
+4.3 Output pads
+---------------
+
+Every output drives 10 pF. At the slow corner, with a 0.1 ns input slew, the kit's Liberty gives these delays for the two candidate pads.
+
+==========================  ===========  ===========  ================  ================
+Pad                         Rise (ns)    Fall (ns)    Rise slew (ns)    Fall slew (ns)
+==========================  ===========  ===========  ================  ================
+``sg13g2_IOPadOut16mA``     4.27         4.05         3.75              3.55
+``sg13g2_IOPadOut30mA``     4.11         3.91         2.44              2.54
+==========================  ===========  ===========  ================  ================
+
+The 30 mA pad gains only 0.16 ns into 10 pF, against almost twice the switching current on the I/O supply, so every output uses the 16 mA pad. The outputs held to 2 ns of the 9.775 ns period (``scan_out``, ``bist_pass``, ``bist_fail``) then leave 9.775 - 2.0 - 0.3 - 4.27 = 3.2 ns for the clock's latency, the register's clock-to-output time and the wire to the pad. Their launch registers therefore stand beside their pads, and the clock tree stage moves their clock pins to an early tap, 0.4 ns before the mean arrival at the top's registers, inside the 0.5 ns that the clock check allows a port register.
+
 5. Size and channel count
 =========================
 
