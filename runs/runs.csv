@@ -33,3 +33,6 @@ chip_route_first,chip,d044a93,route,-9.182,-100.033,-0.499,0,0,,extracted; 500 u
 chip_route_signoff,chip,e900ef4,route,-1.712,,-0.348,0,,2235206,global route on Metal2-Metal5; clocks on Metal4-Metal5; gated tree fanout split
 chip_route_signoff,chip,e900ef4,route,-3.529,-29.426,-0.327,0,0,2235206,extracted at nominal RC; detours round the middle SRAM row; 1 antenna round
 chip_route_signoff,chip,e900ef4,final,-4.880,-60.89,-1.482,0,0,2235206,sign-off FAIL on slack electrical clocks routing record; DRC LVS IR power equiv pass
+chip_route_passage,chip,b0cff83,route,-0.592,-3.166,0.013,0,0,,middle passage; propagated clocks and three corners in repair; nominal extraction
+chip_route_passage,chip,3d01128,eco,-0.030,,0.054,0,0,,three ECO rounds (shift mbist func) run by hand; nominal extraction
+chip_route_passage,chip,3d01128,final,-0.453,-3.897,-0.107,0,,,sign-off without DRC: setup 10 endpoints; shift removal at the reset synchronizer; LVS pass; grid miss on dont-touch supply pins
