@@ -142,7 +142,7 @@ $(BUILD)/place.inputs: $(BUILD)/pdn.odb FORCE
 	  $(BUFFER_PORTS) $(THREADS)
 
 $(BUILD)/cts.inputs: $(BUILD)/place.odb FORCE
-	@flow/common/stamp.sh $@ $< flow/common/cts.tcl $(CTS_HOOKS) $(CTS_SHIFT) \
+	@flow/common/stamp.sh $@ $< flow/common/cts.tcl $(CTS_HOOKS) $(CTS_SHIFT) flow/common/repair.tcl \
 	  flow/common/report.tcl flow/common/load.tcl $(SDC_FILES) \
 	  -- $(SIGNAL_LAYERS) $(DONT_USE_CELLS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) \
 	  $(CTS_BUFFER_DISTANCE) $(THREADS)

@@ -5,6 +5,7 @@
 
 source flow/common/load.tcl
 source flow/common/report.tcl
+source flow/common/repair.tcl
 
 read_db $build/cts.odb
 set_rc
@@ -27,6 +28,10 @@ foreach corner {slow typ fast} {
 }
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
+
+# In test mode rst_n reaches the reset synchronizer's own clear pins
+# straight from its pad, ahead of the clock tree.
+repair_removal cts_shift 0.05
 detailed_placement
 check_placement -verbose
 

@@ -172,15 +172,24 @@ foreach inst [lsort -unique $port_registers] {
 # after the mean at slow. The MISO register launches on the falling edge
 # into the 10 ns shift budget, so the test clock input is moved earlier
 # by that offset less 0.5 ns. The offset is read in this mode on the
-# functional input, since the test input's arc is disabled here.
+# functional input and the rising-edge SPI registers, since the test
+# input's arc is disabled here.
 set mux [get_cells u_spi_slave.u_clock_mux.u_cell]
-set miso_clock [pin_arrival {u_spi_slave.miso_bit$_DFF_NP0_/CLK}]
-set mux_output [pin_arrival [get_full_name [get_pins -of_objects $mux -filter "direction == output"]]]
 set mux_input [pin_arrival [get_full_name $mux]/A0]
 set test_input [pin_arrival [get_full_name $mux]/A1]
-set offset [expr {$test_input + ($miso_clock - $mux_input) - $mean_slow}]
-puts [format "cts_tree spi_test_clock offset %.3f (mux %.3f, tree %.3f)" $offset \
-        [expr {$mux_output - $mux_input}] [expr {$miso_clock - $mux_output}]]
+set spi_latest 0.0
+foreach pin [get_pins u_spi_slave.*/CLK] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && $arrival < 20.0} {
+    set spi_latest [expr {max($spi_latest, $arrival)}]
+  }
+}
+if {$spi_latest == 0.0} {
+  error "no rising-edge SPI register found behind the clock mux"
+}
+set offset [expr {$test_input + ($spi_latest - $mux_input) - $mean_slow}]
+puts [format "cts_tree spi_test_clock offset %.3f (mux input %.3f, latest register %.3f)" \
+        $offset $mux_input $spi_latest]
 if {$offset > 0.6} {
   retap $block [[sta::sta_to_db_inst $mux] findITerm A1] \
     [expr {$test_input - ($offset - 0.5)}] sg13g2_buf_8 spi_test
@@ -254,6 +263,7 @@ while {[worst_pin_slack $miso_clear min] < 0.1 && $delay_count < 8} {
 }
 puts [format "cts_tree miso_clear_delays %d removal %.3f recovery %.3f" $delay_count \
         [worst_pin_slack $miso_clear min] [worst_pin_slack $miso_clear max]]
+global_connect
 if {$delay_count > 0} {
   set_dont_touch [get_cells miso_clear_delay_*]
 }
