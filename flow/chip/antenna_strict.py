@@ -12,12 +12,13 @@ from pathlib import Path
 
 import klayout.rdb as rdb
 
-gds, run_dir = sys.argv[1], Path(sys.argv[2])
+# KLayout takes a relative report path from the layout's folder
+gds, run_dir = Path(sys.argv[1]).resolve(), Path(sys.argv[2]).resolve()
 top = os.environ.get("DESIGN_TOP", "nanyuki_chip")
 threads = os.environ.get("THREADS", "2")
 deck_dir = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks"
 
-if not Path(gds).is_file():
+if not gds.is_file():
     sys.exit(f"ERROR {gds} is missing")
 
 # ----------------------------------------------------------------------------
