@@ -9,7 +9,7 @@ NANYUKI-HDG Package and Test Hand-off
 
 NANYUKI-HDG is a dual-antenna GPS L1 heading baseband on IHP SG13G2, built as a full chip with 48 pads for a QFN package with twelve pads per side. All core logic runs on ``clk_core`` at 102.3 MHz. The chip carries four scan chains and one March C- controller that tests all seven SRAM macros.
 
-The design is not signed off. Both levels have been taken to GDS, and the correlator partition passes sign-off, but the chip fails it on setup and hold timing, slew and capacitance, one clock pin slew and the layer of its port pins. Section 4 gives the figures. The pinout and the scan chain tables below are generated from the routed database by ``make handoff-docs``, which also checks the pinout against the finished GDS, so they follow every new layout.
+The design is not signed off. Both levels have been taken to GDS, and the correlator partition passes sign-off, also under the release bars. The chip fails it on setup (8 endpoints), on removal at the reset synchronizer in scan mode, on slew and load at some pins, and on the skew of its output launch registers. Section 4 gives the figures. The pinout and the scan chain tables below are generated from the routed database by ``make handoff-docs``, which also checks the pinout against the finished GDS, so they follow every new layout.
 
 1. Deliverables
 ===============
@@ -172,26 +172,28 @@ The setup misses lie on nets that detour round the middle SRAM row. Hold is repa
 4.2 Static IR drop
 ------------------
 
-The table gives the static drop of each core rail as a share of the supply, per level and summed, from ``make check-ir-share`` on the two sign-off reports of commit ``e900ef4`` (``runs/own_checks.rst``, section 8). The chip's rails are fed at the ten core supply pads, the pads' own current is left out, and ``IOVDD`` and ``IOVSS`` were not analysed. The SRAM currents rest on the kit's SRAM power model, so the figures are estimates.
+The table gives the static drop of each core rail as a share of the supply, per level and summed. The partition's figures come from its release run, the top's from the chip's sign-off run on the build of commit ``8f5cfff`` (``runs/chip_route_passage.rst``). The chip's rails are fed at the ten core supply pads, the pads' own current is left out, and ``IOVDD`` and ``IOVSS`` were not analysed. The SRAM currents rest on the kit's SRAM power model, so the figures are estimates.
 
 =====  ==========  =========  ==========  ===========================
 Rail   Partition   Top        Sum         Limits
 =====  ==========  =========  ==========  ===========================
-VDD    0.072583%   0.93342%   1.0060%     1% partition, 2% top, 3%
-VSS    0.07625%    0.819%     0.8952%     1% partition, 2% top, 3%
+VDD    0.07%       0.40%      0.47%       1% partition, 2% top, 3%
+VSS    0.08%       0.37%      0.45%       1% partition, 2% top, 3%
 =====  ==========  =========  ==========  ===========================
 
 4.3 Electromigration
 --------------------
 
-The table gives the margin of the grid's DC current density against the kit's limits. No run has analysed it yet.
+``make check-em`` holds every resistor of both levels' IR current tables to the kit's DC current-density limits (SG13G2 Process Specification, section 2.15), derated from 105 C to 125 C by Black's equation with assumed figures (``runs/own_checks.rst``, section 9). On the build of commit ``8f5cfff`` every segment passed. The table gives the tightest layers.
 
-==============================================  ================  ==============
-Grid                                            Margin            Run
-==============================================  ================  ==============
-Core ring and straps, TopMetal1 and TopMetal2   not analysed      none
-Metal1 rails and SRAM straps on Metal5          not analysed      none
-==============================================  ================  ==============
+==========  ======  ==========  ============
+Level       Rail    Layer       Use
+==========  ======  ==========  ============
+chip        VDD     Metal1      35.6%
+chip        VSS     Metal1      35.1%
+correlator  VDD     Metal1      22.3%
+correlator  VSS     Metal1      21.5%
+==========  ======  ==========  ============
 
 4.4 Power
 ---------
