@@ -151,23 +151,23 @@ The figures of this section are taken from the clean sign-off run of the release
 4.1 Timing
 ----------
 
-The table gives the worst slack in ns of the chip for every mode and corner, from the chip's sign-off run at commit ``e900ef4`` (``runs/chip_route_signoff.rst``, report ``build/signoff/chip/report.json``), with 5% OCV and extracted parasitics. Input port budgets are part of setup and hold, and the output columns are the output port budgets. At the fast corner the SRAMs are timed with the kit's views at -55 C and the standard cells at -40 C.
+The table gives the worst slack in ns of the chip for every mode and corner, from the chip's sign-off run on the build of commit ``8f5cfff`` (``runs/chip_route_passage.rst``, per-path tables ``build/signoff/chip/timing/MODE/CORNER/sta.tsv`` of that build), with 5% OCV and extracted parasitics. Input port budgets are part of setup and hold, and the output columns are the output port budgets. At the fast corner the SRAMs are timed with the kit's views at -55 C and the standard cells at -40 C.
 
 =====  ======  =======  =======  ========  =======  ============  ===========
 Mode   Corner  Setup    Hold     Recovery  Removal  Output setup  Output hold
 =====  ======  =======  =======  ========  =======  ============  ===========
-func   slow    -4.880   -0.179   +1.049    -0.599   -0.330        +6.119
-func   typ     +1.436   -0.223   +1.806    -0.405   +2.616        +3.598
-func   fast    +2.321   -0.282   +2.227    -0.283   +4.095        +2.401
-shift  slow    +6.644   -1.482   +10.472   -0.934   -0.444        +6.119
-shift  typ     +8.183   -1.025   +10.260   -0.670   +3.413        +3.598
-shift  fast    +8.913   -0.751   +10.115   -0.517   +5.423        +2.401
-mbist  slow    -4.880   -0.179   +1.049    -0.599   -0.330        +6.119
-mbist  typ     +1.436   -0.223   +1.806    -0.405   +2.616        +3.598
-mbist  fast    +2.321   -0.282   +2.227    -0.283   +4.095        +2.401
+func   slow    -0.267   +0.247   +0.421    +1.241   +0.772        +5.475
+func   typ     +1.221   +0.128   +1.405    +0.711   +3.346        +3.182
+func   fast    +1.774   +0.048   +1.953    +0.421   +4.632        +2.103
+shift  slow    +5.770   +0.246   +22.662   -0.099   +0.829        +5.475
+shift  typ     +7.462   +0.128   +25.513   -0.112   +4.251        +3.182
+shift  fast    +8.318   +0.048   +27.111   -0.101   +6.009        +2.103
+mbist  slow    -0.267   +0.247   +0.421    +1.241   +0.772        +5.475
+mbist  typ     +1.221   +0.128   +1.405    +0.711   +3.346        +3.182
+mbist  fast    +1.774   +0.048   +1.953    +0.421   +4.632        +2.103
 =====  ======  =======  =======  ========  =======  ============  ===========
 
-The setup misses lie on nets that detour round the middle SRAM row. Hold is repaired at the fast corner only, the removal miss is ``spi_cs_n`` at the MISO register, and the shift hold misses are on the SPI inputs. The output setup misses are ``scan_out[1]`` in the functional modes and ``spi_miso`` in the scan mode. The partition passes sign-off (``build/signoff/correlator/report.json``), with a worst setup slack of +2.536 ns and a worst hold slack of +0.036 ns over its modes and corners (``runs/signoff.csv``).
+The setup misses are 8 slave loop paths into the offset registers, and the removal misses the reset synchronizer's two clear pins, which ``rst_n`` reaches straight from its pad in scan mode. The partition passes sign-off, also under the release bars, with a worst setup slack of +2.536 ns and a worst hold slack of +0.036 ns over its modes and corners (``runs/release_correlator.rst``).
 
 4.2 Static IR drop
 ------------------
@@ -198,15 +198,4 @@ correlator  VSS     Metal1      21.5%
 4.4 Power
 ---------
 
-The table gives the chip's power in the workload run of the testbench at the typical corner (1.2 V, 25 C), from the chip's sign-off run at commit ``e900ef4`` (total in ``runs/signoff.csv``, parts in the report ``build/signoff/chip/report.json``). Each partition counts with the 19.31 mW of its own run. The SRAMs count with the internal power of the kit's Liberty views, which is zero or small on most pins, so their share is an estimate. Glitch power is left out because the activity comes from a simulation without cell delays.
-
-===========================================  ==========
-Part                                         Power (mW)
-===========================================  ==========
-Clock network                                13.61
-Registers                                    11.78
-Combinational logic                          0.21
-Partitions (2 x 19.31) and SRAMs (estimate)  38.65
-Pads                                         6.40
-Total                                        70.66
-===========================================  ==========
+The chip's power in the workload run of the testbench at the typical corner (1.2 V, 25 C) is about 70.7 mW on the build of commit ``8f5cfff``: 32.07 mW in the top's instances, summed from the sign-off power step's instance table, and 2 x 19.31 mW for the partitions from their own run. The SRAMs count with the internal power of the kit's Liberty views, which is zero or small on most pins, so their share is an estimate. Glitch power is left out because the activity comes from a simulation without cell delays. The first sign-off's breakdown (commit ``e900ef4``, 70.66 mW) was 13.61 mW in the clock network, 11.78 mW in registers, 0.21 mW in combinational logic, 38.65 mW in the partitions and SRAMs and 6.40 mW in the pads.
