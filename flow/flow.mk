@@ -41,6 +41,7 @@
 #   cts_tree.tcl      cts          after the tree, ahead of timing repair
 #   cts_shift.tcl     cts          after the tree, in a session of its own
 #   route_diodes.tcl  route        replaces the input diodes
+#   eco_clocks.tcl    eco          after electrical repair, ahead of timing repair
 #
 # Tcl hooks are sourced at global scope with the design loaded. Python
 # hooks run as 'openroad -python HOOK DB' and rewrite DB in place.
@@ -106,6 +107,7 @@ PLACE_TCL   := $(firstword $(wildcard $(LEVEL_DIR)/place.tcl) flow/common/place.
 CTS_HOOKS   := $(wildcard $(LEVEL_DIR)/cts_tree.tcl)
 CTS_SHIFT   := $(wildcard $(LEVEL_DIR)/cts_shift.tcl)
 ROUTE_HOOKS := $(wildcard $(LEVEL_DIR)/route_diodes.tcl)
+ECO_HOOKS   := $(wildcard $(LEVEL_DIR)/eco_clocks.tcl)
 FINAL_FROM  := $(if $(filter 1,$(ECO)),eco,route)
 VIEWS       := $(foreach corner,slow fast typ,$(BUILD)/$(DESIGN_TOP)_$(corner).lib)
 
@@ -157,7 +159,7 @@ $(BUILD)/route.inputs: $(BUILD)/cts.odb FORCE
 
 $(BUILD)/eco.inputs: $(BUILD)/route.odb FORCE
 	@flow/common/stamp.sh $@ $< flow/common/eco.tcl flow/common/report.tcl flow/common/detail.tcl \
-	  flow/common/repair.tcl flow/common/drivers.tcl \
+	  flow/common/repair.tcl flow/common/drivers.tcl $(ECO_HOOKS) \
 	  $(LOAD_TCL) $(SDC_FILES) $(PLATFORM_DIR)/rcx_patterns.rules \
 	  -- $(ROUTE_LAYERS) $(CLOCK_LAYERS) $(DONT_USE_CELLS) $(THREADS)
 
@@ -217,13 +219,21 @@ $(BUILD)/route.odb: $(BUILD)/route.inputs
 	$(OPENROAD) -log $(BUILD)/route.log flow/common/route.tcl
 
 # One round a mode, the functional mode last, each on the previous
-# round's database
-ECO_ORDER := $(wordlist 2,$(words $(SDC_FILES)),$(SDC_FILES)) $(firstword $(SDC_FILES))
+# round's database. Then each earlier mode again, for hold between
+# registers alone, since a later round can take an earlier one's margins
+# (flow/common/eco.tcl).
+ECO_ORDER      := $(wordlist 2,$(words $(SDC_FILES)),$(SDC_FILES)) $(firstword $(SDC_FILES))
+ECO_HOLD_ORDER := $(wordlist 2,$(words $(SDC_FILES)),$(SDC_FILES))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	rm -f $@
 	for sdc in $(ECO_ORDER); do \
 	  ECO_SDC=$$sdc $(OPENROAD) -log $(BUILD)/eco_$$(basename $$sdc .sdc).log \
+	    flow/common/eco.tcl || { rm -f $@; exit 1; }; \
+	done
+	for sdc in $(ECO_HOLD_ORDER); do \
+	  ECO_PASS=hold ECO_SDC=$$sdc $(OPENROAD) \
+	    -log $(BUILD)/eco_$$(basename $$sdc .sdc)_hold.log \
 	    flow/common/eco.tcl || { rm -f $@; exit 1; }; \
 	done
 

@@ -9,6 +9,10 @@
 # A cell or macro output still over its slew or load limit gets a buffer
 # beside it. The buffer takes over the routed net, whose extracted
 # parasitics stay with it, and the driver gets a new net to the buffer.
+# A pad's core-side output counts too (the test_mode pad drove its net at
+# 1.23 ns against 1.2 on the clean run of commit 6bad7fb); its buffer
+# goes to the point of the core nearest the pad. Nets to the chip's ports,
+# the pads' outside pins, are left alone.
 proc buffer_weak_drivers {stage master_name} {
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -violators
@@ -28,9 +32,9 @@ proc buffer_weak_drivers {stage master_name} {
     }
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
       set inst [[sta::sta_to_db_pin $driver] getInst]
-      set cell [$inst getMaster]
-      if {![$cell isPad] && ![$inst isDoNotTouch]
-          && [[sta::sta_to_db_net $net] getSigType] eq "SIGNAL"} {
+      set db_net [sta::sta_to_db_net $net]
+      if {![$inst isDoNotTouch] && [llength [$db_net getBTerms]] == 0
+          && [$db_net getSigType] eq "SIGNAL"} {
         lappend drivers [get_full_name $driver]
       }
     }
@@ -38,11 +42,14 @@ proc buffer_weak_drivers {stage master_name} {
 
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
+  set core [$block getCoreArea]
   set index 0
   foreach name [lsort -unique $drivers] {
     set iterm [sta::sta_to_db_pin [get_pins $name]]
     set net [$iterm getNet]
     lassign [$iterm getAvgXY] found x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
     set buffer [odb::dbInst_create $block $master ${stage}_drive_$index]
     set drive_net [odb::dbNet_create $block ${stage}_drive_${index}_net]
     $buffer setLocation $x $y

@@ -1,0 +1,146 @@
+# ============================================================================
+# eco_clocks.tcl
+# Clock delay at output launch registers that stand too early once routed
+# ============================================================================
+
+# The tree stage moves the launch registers of scan_out, bist_pass and
+# bist_fail to 0.3 ns before the mean at the tree's estimates, since their
+# pads take 4.3 to 4.9 ns into 10 pF at the slow corner. Once extracted
+# they stand further ahead: on the clean run of commit 6bad7fb the launch
+# register of scan_out stood 0.599 ns before the mean, against the 500 ps
+# that sign-off allows a port register beside macros. On extracted
+# parasitics, each register more than eco_port_early ns ahead at the slow
+# corner gets buffers in front of its clock pin, one at a time, while its
+# output keeps eco_port_slack ns of setup slack. The buffers' own nets are
+# timed without wire until the next extraction, so a buffer counts a
+# little short of what the routed net gives it. One sg13g2_buf_2 moves a
+# register by about 0.1 ns at the slow corner. A trial at 0.25 ns took
+# the six registers from 0.36 to 0.49 ns ahead to 0.15 to 0.20 ns, with
+# two or three buffers each, and left mbist setup at -0.006 ns after its
+# round, since the same registers launch into the core; at 0.35 ns most
+# take one buffer and keep 0.15 ns from the limit.
+#
+# Sourced by eco.tcl; the hook acts in the mbist and functional rounds,
+# after electrical repair and ahead of timing repair.
+
+set eco_port_early 0.35
+set eco_port_slack 0.10
+set eco_port_buffer sg13g2_buf_2
+set eco_port_limit 4
+
+proc port_clock_slack {port} {
+  set worst 1e9
+  foreach path [find_timing_paths -to $port -path_delay max -scenes slow] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+# Clock pin of the launch register of each output port on the core clock,
+# with the ports whose slack it must keep, as timer objects
+proc launch_registers {} {
+  set launch [dict create]
+  foreach port [get_ports {scan_out[*] bist_pass bist_fail}] {
+    foreach path [find_timing_paths -to $port -path_delay max -scenes slow] {
+      set cell [get_cells -of_objects [get_property $path startpoint]]
+      if {![[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
+        continue
+      }
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq "CLK"} {
+          dict lappend launch $pin $port
+        }
+      }
+    }
+  }
+  return $launch
+}
+
+proc delay_early_port_clocks {stage} {
+  global eco_port_early eco_port_slack eco_port_buffer eco_port_limit
+  set mean [mean_clock_arrival clk_core slow]
+  puts [format "%s port_clock_mean_slow %.3f" $stage $mean]
+
+  set launch [launch_registers]
+  if {[dict size $launch] == 0} {
+    error "$stage: no launch register found behind scan_out, bist_pass or bist_fail"
+  }
+
+  set inserted 0
+  dict for {pin ports} $launch {
+    set pin_name [get_full_name $pin]
+    set before [get_property $pin arrival_max_rise]
+    set count 0
+    while {[get_property $pin arrival_max_rise] < $mean - $eco_port_early
+           && $count < $eco_port_limit} {
+      # A buffer of its own in front of the clock pin, beside it; it is
+      # legalised with the round's other new cells.
+      set iterm [sta::sta_to_db_pin $pin]
+      set feed [$iterm getNet]
+      lassign [$iterm getAvgXY] found x y
+      set block [ord::get_db_block]
+      set name ${stage}_port_clock_${inserted}
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_port_buffer] $name]
+      set clock_net [odb::dbNet_create $block ${name}_net]
+      $clock_net setSigType CLOCK
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      $iterm disconnect
+      $iterm connect $clock_net
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm X] connect $clock_net
+      set slack 1e9
+      foreach port $ports {
+        set slack [expr {min($slack, [port_clock_slack $port])}]
+      }
+      if {$slack < $eco_port_slack} {
+        # The output budget comes first: the last buffer comes out again.
+        $iterm disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $clock_net
+        $iterm connect $feed
+        puts [format "%s port_clock %s output slack %.3f with one more buffer, stopped" \
+                $stage $pin_name $slack]
+        break
+      }
+      $buffer setDoNotTouch 1
+      incr inserted
+      incr count
+    }
+    set after [get_property $pin arrival_max_rise]
+    puts [format "%s port_clock %s %.3f -> %.3f (mean %.3f), %d buffers" \
+            $stage $pin_name [expr {$before - $mean}] [expr {$after - $mean}] $mean $count]
+  }
+  puts "$stage port_clock_buffers $inserted"
+  global_connect
+}
+
+# ----------------------------------------------------------------------------
+# Hooks called by eco.tcl
+# ----------------------------------------------------------------------------
+
+# Registers still too early in this round's mode, before repair
+proc eco_level_pending {mode} {
+  global eco_port_early
+  if {$mode ni {func mbist}} {
+    return 0
+  }
+  set mean [mean_clock_arrival clk_core slow]
+  set early 0
+  foreach pin [dict keys [launch_registers]] {
+    if {[get_property $pin arrival_max_rise] < $mean - $eco_port_early} {
+      incr early
+    }
+  }
+  return $early
+}
+
+# The output budgets of func and mbist are the same. The clocks are moved
+# in the first of their rounds (mbist), ahead of its timing repair, so
+# that both modes repair setup and hold with the moved clocks. The
+# functional round moves whatever still stands too early.
+proc eco_level_hook {mode} {
+  if {$mode in {func mbist}} {
+    delay_early_port_clocks eco_$mode
+  }
+}
