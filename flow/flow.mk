@@ -219,11 +219,11 @@ $(BUILD)/route.odb: $(BUILD)/route.inputs
 	$(OPENROAD) -log $(BUILD)/route.log flow/common/route.tcl
 
 # One round a mode, the functional mode last, each on the previous
-# round's database. Then each earlier mode again, for hold between
-# registers alone, since a later round can take an earlier one's margins
-# (flow/common/eco.tcl).
+# round's database. Then each earlier mode again, for setup and for hold
+# between registers, since a later round can take an earlier one's
+# margins (flow/common/eco.tcl).
 ECO_ORDER      := $(wordlist 2,$(words $(SDC_FILES)),$(SDC_FILES)) $(firstword $(SDC_FILES))
-ECO_HOLD_ORDER := $(wordlist 2,$(words $(SDC_FILES)),$(SDC_FILES))
+ECO_LAST_ORDER := $(wordlist 2,$(words $(SDC_FILES)),$(SDC_FILES))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	rm -f $@
@@ -231,9 +231,9 @@ $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	  ECO_SDC=$$sdc $(OPENROAD) -log $(BUILD)/eco_$$(basename $$sdc .sdc).log \
 	    flow/common/eco.tcl || { rm -f $@; exit 1; }; \
 	done
-	for sdc in $(ECO_HOLD_ORDER); do \
-	  ECO_PASS=hold ECO_SDC=$$sdc $(OPENROAD) \
-	    -log $(BUILD)/eco_$$(basename $$sdc .sdc)_hold.log \
+	for sdc in $(ECO_LAST_ORDER); do \
+	  ECO_PASS=last ECO_SDC=$$sdc $(OPENROAD) \
+	    -log $(BUILD)/eco_$$(basename $$sdc .sdc)_last.log \
 	    flow/common/eco.tcl || { rm -f $@; exit 1; }; \
 	done
 

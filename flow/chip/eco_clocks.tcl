@@ -78,17 +78,9 @@ proc delay_early_port_clocks {stage} {
       set iterm [sta::sta_to_db_pin $pin]
       set feed [$iterm getNet]
       lassign [$iterm getAvgXY] found x y
-      set block [ord::get_db_block]
-      set name ${stage}_port_clock_${inserted}
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_port_buffer] $name]
-      set clock_net [odb::dbNet_create $block ${name}_net]
-      $clock_net setSigType CLOCK
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      $iterm disconnect
-      $iterm connect $clock_net
-      [$buffer findITerm A] connect $feed
-      [$buffer findITerm X] connect $clock_net
+      set buffer [buffer_at_pin $iterm [[ord::get_db] findMaster $eco_port_buffer] \
+                    ${stage}_port_clock_${inserted} $x $y]
+      set clock_net [$iterm getNet]
       set slack 1e9
       foreach port $ports {
         set slack [expr {min($slack, [port_clock_slack $port])}]

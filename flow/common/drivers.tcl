@@ -50,15 +50,33 @@ proc buffer_weak_drivers {stage master_name} {
     lassign [$iterm getAvgXY] found x y
     set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    set buffer [odb::dbInst_create $block $master ${stage}_drive_$index]
-    set drive_net [odb::dbNet_create $block ${stage}_drive_${index}_net]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    $iterm disconnect
-    $iterm connect $drive_net
-    [$buffer findITerm A] connect $drive_net
-    [$buffer findITerm X] connect $net
+    buffer_at_pin $iterm $master ${stage}_drive_$index $x $y
     incr index
   }
   puts "$stage weak_driver_buffers $index"
+}
+
+# A buffer at (x, y), in DBU, takes the pin's place on its net, and the pin
+# gets a new net of the same signal type to the buffer: behind an output
+# pin the buffer drives the old net, in front of an input pin it is fed
+# from it. The buffer is placed, for legalisation with the other new
+# cells, and returned.
+proc buffer_at_pin {iterm master name x y} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  set pin_net [odb::dbNet_create $block ${name}_net]
+  $pin_net setSigType [$net getSigType]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $iterm disconnect
+  $iterm connect $pin_net
+  if {[$iterm isOutputSignal]} {
+    [$buffer findITerm A] connect $pin_net
+    [$buffer findITerm X] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $pin_net
+  }
+  return $buffer
 }

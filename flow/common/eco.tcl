@@ -20,20 +20,24 @@ set sdc $::env(ECO_SDC)
 set mode [regsub {^[^_]*_} [file rootname [file tail $sdc]] {}]
 
 # Each round times only its own mode, so a later round's repair can undo
-# an earlier round's hold: the clock delays at the output launch registers
-# (eco_clocks.tcl), put in after the shift round, move the shift mode's
-# hold at their scan inputs. After the last round, each earlier mode gets
-# a round of hold repair alone (ECO_PASS=hold), without resizing, setup
-# or removal repair. Paths from input ports are left out of that round:
-# their hold in shift mode and their setup in func and mbist share one
-# window, which a round that sees one mode can't keep. On a trial that
-# let the last shift round pad them, rst_n and fe_a_i[0] each took one
-# more sg13g2_dlygate4sd3_1, 0.23 to 0.24 ns at the fast corner and 0.63
-# to 0.71 ns at the slow one, and func and mbist fell from +0.142 ns to
-# -0.535 ns (the bound on rst_n) and -0.428 ns (fe_a_i[0]).
-set hold_pass [expr {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) eq "hold"}]
-if {$hold_pass} {
-  set mode ${mode}_hold
+# an earlier round's margins: the clock delays at the output launch
+# registers (eco_clocks.tcl), put in after the shift round, move the shift
+# mode's hold at their scan inputs, and the functional round's repair left
+# mbist setup at -0.004 ns on the build of commit 2672acc. After the last
+# round, each earlier mode gets a last pass (ECO_PASS=last) that repairs
+# its setup and its hold between registers and buffers weak drivers
+# (wire10827, an sg13g2_buf_1, drove 303.7 fF against 300 in shift mode
+# on that build), without resizing, clock or removal repair. Paths from
+# input ports are left out of that pass's hold repair: their hold in shift
+# mode and their setup in func and mbist share one window, which a pass
+# that sees one mode can't keep. On a trial that let the last shift pass
+# pad them, rst_n and fe_a_i[0] each took one more sg13g2_dlygate4sd3_1,
+# 0.23 to 0.24 ns at the fast corner and 0.63 to 0.71 ns at the slow one,
+# and func and mbist fell from +0.142 ns to -0.535 ns (the bound on rst_n)
+# and -0.428 ns (fe_a_i[0]).
+set last_pass [expr {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) eq "last"}]
+if {$last_pass} {
+  set mode ${mode}_last
 }
 set source_db [expr {[file exists $build/eco.odb] ? "$build/eco.odb" : "$build/route.odb"}]
 
@@ -45,9 +49,9 @@ set_dont_use_cells
 extract_corners $build/eco_${mode}_before.spef
 set ::clock_tree_built 1
 read_sdc_checked $sdc
-if {$hold_pass} {
+if {$last_pass} {
   # In this session only: the committed SDC stays as it is.
-  set_false_path -hold -from [all_inputs]
+  set_false_path -hold -from [all_inputs -no_clocks]
 }
 
 # ----------------------------------------------------------------------------
@@ -77,25 +81,24 @@ foreach {name value} $before {
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco_$mode electrical_before $electrical"
 
-set removal [expr {$hold_pass ? 0 : [llength [removal_misses 0.0]]}]
+set removal [expr {$last_pass ? 0 : [llength [removal_misses 0.0]]}]
 puts "eco_$mode removal_before $removal"
 
 set level_pending [expr {[llength [info procs eco_level_pending]] ? [eco_level_pending $mode] : 0}]
 puts "eco_$mode level_pending $level_pending"
 
-if {$hold_pass} {
-  set worst 1e9
-  foreach {name value} $before {
-    if {[string match hold_* $name]} {
-      set worst [expr {min($worst, $value)}]
-    }
-  }
-  set electrical 0
+if {$last_pass} {
   set level_pending 0
 }
+# The database is not written again here: extraction drops the router's
+# minimum-area patches from the wires (sign-off's routing check found
+# 9,743 Metal2 to Metal4 areas without them on the build of commit
+# 2672acc, whose last passes both had nothing to repair).
 if {$worst >= 0.02 && $electrical == 0 && $removal == 0 && $level_pending == 0} {
   puts "eco_$mode nothing to repair"
-  write_db $build/eco.odb
+  if {$source_db ne "$build/eco.odb"} {
+    file copy -force $source_db $build/eco.odb
+  }
   exit
 }
 
@@ -144,26 +147,26 @@ foreach inst [$block getInsts] {
 # The wires are routed again after repair, and a rerouted net can come
 # out longer than the one repaired, so slew, load and setup are repaired
 # with margins.
-if {!$hold_pass} {
+if {!$last_pass} {
   repair_design -slew_margin 20 -cap_margin 20
 }
 foreach inst $held {
   $inst setDoNotTouch 1
 }
-if {!$hold_pass} {
-  buffer_weak_drivers eco_$mode sg13g2_buf_4
+buffer_weak_drivers eco_$mode sg13g2_buf_4
+if {!$last_pass} {
   # The level's clock edits come ahead of timing repair, which then sees
   # the moved clocks.
   if {[llength [info procs eco_level_hook]]} {
     eco_level_hook $mode
   }
-  repair_timing -setup -repair_tns 100 -setup_margin 0.05
 }
+repair_timing -setup -repair_tns 100 -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 # Later rounds route every net again, the clock tree's too, which moved
 # the reset synchronizer's removal by 0.16 ns on the chip of commit
 # 8f5cfff, so removal is repaired to 0.2 ns.
-if {!$hold_pass} {
+if {!$last_pass} {
   repair_removal eco_$mode 0.2 {}
 }
 
