@@ -40,3 +40,9 @@ correlator_clean,correlator,6bad7fb,final,2.154,,0.039,0,0,204194,clean make sig
 chip_clean_signoff,chip,6bad7fb,route,-0.443,-6.873,0.035,0,0,,clean make signoff; extraction with the kit's via resistances
 chip_clean_signoff,chip,6bad7fb,eco,0.294,,0.050,0,0,,three ECO rounds with weak-driver buffers; func round figures
 chip_clean_signoff,chip,6bad7fb,final,0.109,,-0.066,0,0,475872,SIGNOFF FAIL: shift removal 2 pins; port skew 0.599; 1 pad pin slew; record (figures since recorded)
+chip_eco_modes,chip,e24905d,route,-0.379,-5.046,0.026,0,0,,route of the ECO trials; empty build folder; differs from the clean run's -0.443
+chip_eco_modes,chip,e24905d+tree,eco,0.142,,0.054,0,0,,trial B: port register clocks at 0.25 ns; last shift pass padded rst_n and fe_a_i[0]; mbist then -0.535
+chip_eco_modes,chip,2672acc,eco,0.136,,0.047,0,0,,trial C: port register clocks at 0.35 ns (7 buffers); last passes hold between registers; mbist -0.004
+chip_eco_modes,chip,2672acc,final,0.064,,-0.097,0,,476700,trial C sign-off FAIL: min-area patches lost (routing and drc); shift removal and fe hold; 1 cap pin; port skew closed
+chip_eco_modes,chip,85d0aeb,eco,0.164,,0.055,0,0,,trial D: last passes repair setup and buffer weak drivers; mbist_last figures; func +0.136
+chip_eco_modes,chip,85d0aeb,final,0.070,,-0.136,0,0,477030,trial D sign-off: electrical and port skew pass; shift removal -0.100 and fe hold -0.136 open; DRC LVS routing pass

@@ -4,11 +4,11 @@ NANYUKI-HDG is a dual-antenna GPS L1 heading baseband for single-board GNSS comp
 
 ![Routed chip](runs/chip_route.png)
 
-*Routed chip of the clean `make signoff` of commit `6bad7fb` (run record `runs/chip_clean_signoff.rst`): SRAMs in blue, the two correlator partitions in green, top-level cells coloured by unit (slave loop red, ambiguity engine blue, dump store violet, register file orange, SPI pink), fill cells left out.*
+*Routed chip of ECO trial D, commit `85d0aeb` (run record `runs/chip_eco_modes.rst`): SRAMs in blue, the two correlator partitions in green, top-level cells coloured by unit (slave loop red, ambiguity engine blue, dump store violet, register file orange, SPI pink), fill cells left out.*
 
 ## Status
 
-The design is **not signed off**. One clean `make signoff` of commit `6bad7fb` (`THREADS=8`, empty build folder, 2 h 44 min, run record `runs/chip_clean_signoff.rst`) built both levels to GDS and gave:
+The design is **not signed off**. The last clean `make signoff` is of commit `6bad7fb` (`THREADS=8`, empty build folder, 2 h 44 min, run record `runs/chip_clean_signoff.rst`). It built both levels to GDS and gave:
 
 | Level or script | Result |
 |---|---|
@@ -19,7 +19,23 @@ The design is **not signed off**. One clean `make signoff` of commit `6bad7fb` (
 | Flat timing | fail on its skew bounds and the shift removal miss |
 | Stricter antenna deck | fail, two nets at ratios of 200.4 and 202.2 (limit 200) |
 
-Every figure below comes from that run, unless the row names another. The RTL is frozen at commit `1d371e9` (`runs/rtl_freeze.rst`), with `NUM_CHANNELS = 8`.
+Since then the chip's ECO stage has been changed and tried four times (trials A to D) on one routed chip, built by `make` from an empty build folder with the scripts up to the route stage unchanged (run record `runs/chip_eco_modes.rst`). The partition's sign-off on that build gave SIGNOFF PASS (28 checks). The chip's sign-off of trial D, commit `85d0aeb`, gave:
+
+| Check or script | Trial D | Clean run of `6bad7fb` |
+|---|---|---|
+| Port register skew (`clocks`) | pass; the six output launch registers 0.25 to 0.28 ns before the mean at the ECO round | 0.599 ns against 0.5 |
+| Slew, capacitance, fanout (`electrical`) | pass on every pin | one pad output at 1.23 ns against 1.2 |
+| Setup, every mode and corner | met | met (+0.109 ns) |
+| Shift removal at the reset synchronizer | -0.100 ns (fast) | -0.066 ns (fast) |
+| Shift hold from the front-end inputs | -0.136 ns (fast) on `fe_a_i[1]` | met |
+| Routing, DRC, LVS, IR, record and the other checks | pass | pass (DRC and LVS), record failed |
+| Verdict | SIGNOFF FAIL: `clocks` and `electrical` pass but their pending rows were still listed, which this commit removes; `slack` open | SIGNOFF FAIL |
+| Flat timing | setup met; shift hold as above; fast skew bound 0.118 ns against 0.05 | skew bounds 0.578 and 0.102 ns |
+| Utilization, scan balance, scan shift, electromigration, four-state on the netlists | pass (56.60%; 0.15%; highest grid use 47.16%) | pass |
+
+No clean `make signoff` of the new scripts has been run yet.
+
+The targets table comes from the clean run of `6bad7fb`, unless the row names another. The RTL is frozen at commit `1d371e9` (`runs/rtl_freeze.rst`), with `NUM_CHANNELS = 8`.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
@@ -48,19 +64,22 @@ Every figure below comes from that run, unless the row names another. The RTL is
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the RTL (frozen), the reference model, the chip testbench (eleven runs, all passing on RTL and on both levels' netlists), coverage and mutants at both levels, the partition from RTL to GDS with SIGNOFF PASS in the clean run and in its release run, and on the chip: the floorplan with the middle passage, the pad ring with ports on the pads' Metal5 pins, setup and hold in every mode at every corner, port budgets, routing, DRC, LVS, the scripted ECO stage, GDS with seal ring and fill, the hand-off documents and views, and the project's checks for utilization, IR share, electromigration, scan balance, scan shift and four-state reset.
+Closed: the specification (`doc/`), the RTL (frozen), the reference model, the chip testbench (eleven runs, all passing on RTL and on both levels' netlists), coverage and mutants at both levels, the partition from RTL to GDS with SIGNOFF PASS in the clean run and in its release run, and on the chip: the floorplan with the middle passage, the pad ring with ports on the pads' Metal5 pins, setup in every mode at every corner and hold in func and mbist, port budgets, port register skew and electrical limits (trial D), routing, DRC, LVS, the scripted ECO stage, GDS with seal ring and fill, the hand-off documents and views, and the project's checks for utilization, IR share, electromigration, scan balance, scan shift and four-state reset.
 
-Open, each in `signoff/pending` with its figure and cause:
-- Removal in shift mode at the reset synchronizer's two clear pins (-0.066 ns at fast). The shift ECO round repaired it with 0.2 ns of margin, and a later round's repair resized the delay cell on the shared `rst_n` net. Three attempts have been made (the shift tree stage, the ECO shift round, the ECO margin of 0.2 ns).
-- Port register skew 0.599 ns against 0.5. The output launch registers are retapped at the tree's estimates and stand further from the mean once extracted. Two attempts have been made (0.4 ns and 0.3 ns before the mean).
-- Slew at the `test_mode` pad's core output, 1.23 ns against 1.2 ns.
-- Flat timing's skew bounds between the top's port registers and the partitions' means (0.578 ns against 0.5 at slow, 0.102 ns against 0.05 at fast), and the removal miss above.
-- The stricter antenna deck's two nets at 200.4 and 202.2.
+Open, each in `signoff/pending` with its figure and cause (figures from trial D, `runs/chip_eco_modes.rst`):
+- Removal in shift mode at the reset synchronizer's two clear pins (-0.100 ns at fast). `rst_n` must reach them after the tree's clock in shift mode and within the 5.0 ns bound in func and mbist; with the path's delay 2.8 times longer at the slow corner than at the fast one, the window between the two is 0.031 ns wide at the fast corner, less than a sixth of one delay cell. Four attempts have ended on one side of it (the tree stage, the ECO shift round, a 0.2 ns margin, last passes). The next is an earlier clock at the synchronizer's two flops, which the bound on `rst_n` does not see.
+- Hold in shift mode from the front-end inputs into `u_sample_capture` (-0.136 ns at fast), the same kind of window between shift hold and func setup; trial C missed by 0.044 ns, and trial D, whose last mbist pass also repairs setup, by more. An earlier clock at those registers widens it too.
+- Flat timing: setup passes; the top registers that capture from the partitions stand 0.098 and 0.118 ns after the partitions' means at the fast corner (0.05 allowed), and the shift misses above.
+- The stricter antenna deck's two nets at 200.4 and 202.2 (clean run of `6bad7fb`; not run on the trials).
+
+Closed since the clean run, on trial D: port register skew (the ECO stage delays the output launch registers' clocks on extracted parasitics, `flow/chip/eco_clocks.tcl`), and every slew and load limit (the last passes buffer weak drivers).
 
 Noticed and left alone:
 - An interrupt clear written in the last cycle of a sweep releases the score map that was just published (`doc/interface.rst` section 4.3.2). The RTL is frozen, so the document gives the firmware rule that avoids it, and no testbench run covers it yet.
 - The grid electromigration check derates the kit's 105 C current limits to 125 C by Black's equation with assumed figures (0.9 eV, n = 2), since the kit gives none (`runs/own_checks.rst` section 9).
-- `flow/common/drivers.tcl` and the trunk buffering of `flow/chip/cts_tree.tcl` share the shape of eight lines of OpenDB edits, one inserting at a driver and the other at a load. They were left apart so that the clock tree stage's inputs stay unchanged.
+- `flow/chip/cts_tree.tcl` still inserts its buffers with its own OpenDB edits, of the same shape as `buffer_at_pin` in `flow/common/drivers.tcl` (the duplicates tool lists the pair). It was left apart so that the clock tree stage's inputs stay unchanged.
+- The route stage of the trials' build gave setup -0.379 ns where the clean run of the same scripts at the same thread count gave -0.443 ns; the cause was not looked for.
+- `doc/handoff.rst` keeps the clean run's timing tables; the trials are not in it.
 
 ## Release 1.0
 
@@ -85,7 +104,7 @@ It installs the Debian packages it uses, then runs `make ci` (`scripts/ci.sh`): 
 
 ## Building
 
-`make LEVEL=correlator final` or `make LEVEL=chip final` builds a level to its final database and GDS in `build/LEVEL/`, one database per stage (synth, floorplan, pdn, place, cts, route, eco on the chip, final), and redoes a stage only when the content of its inputs changes. The chip reads the partition's views from `build/correlator/`, so the partition is built first. `make chip-gds` adds the seal ring and fill, `make chip-antenna-strict` runs the kit's antenna deck without diode credit, and `make handoff-docs` regenerates the pinout and scan chain tables of `doc/handoff.rst` from the routed chip and checks the pinout against the GDS.
+`make LEVEL=correlator final` or `make LEVEL=chip final` builds a level to its final database and GDS in `build/LEVEL/`, one database per stage (synth, floorplan, pdn, place, cts, route, eco on the chip, final), and redoes a stage only when the content of its inputs changes. The chip's eco stage repairs the routed database one mode at a time (shift, mbist, func), then gives each earlier mode a last pass for setup, hold between registers and weak drivers (`flow/common/eco.tcl`). The chip reads the partition's views from `build/correlator/`, so the partition is built first. `make chip-gds` adds the seal ring and fill, `make chip-antenna-strict` runs the kit's antenna deck without diode credit, and `make handoff-docs` regenerates the pinout and scan chain tables of `doc/handoff.rst` from the routed chip and checks the pinout against the GDS.
 
 `make checks` runs the project's own checks on the final databases: flat timing across the hierarchy, utilization, IR share between the levels, scan balance and grid electromigration. `make scan-shift`, `make fourstate` and `make fourstate-netlist` run the scan shift and four-state simulations.
 
