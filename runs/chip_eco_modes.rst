@@ -124,6 +124,8 @@ Trial D is commit ``85d0aeb``. Its rounds of shift, mbist and func gave the same
 
 Figures: setup slack +0.070 ns, hold slack -0.136 ns, power 70.449 mW, cell area 477,030 um2, wire 1,995,300 um. Routing and DRC pass again, with the router's patches kept.
 
+With the pending rows of commit ``64fa2e7``, ``signoff run signoff/chip.toml --only electrical,clocks,slack -j 4 --out build/signoff/chip_pending`` on the same database gave electrical PASS (28 of 28), clocks PASS (21 of 21) and slack OPEN.
+
 Slew, capacitance and fanout now pass on every pin, and so does port register skew: both pending rows are removed. Setup is met in every mode at every corner. The last mbist pass changed 14 nets, and shift hold from the front-end inputs went from -0.044 ns (trial C, on ``fe_b_q[0]``) to -0.136 ns (on ``fe_a_i[1]``), the window of section 4 seen from the other side. Which of the 14 changes moved it was not traced.
 
 The project's checks on the same database: ``make check-flat-timing`` fails (section 6 gives its bounds; setup +0.070 ns in func and mbist, shift hold -0.136 ns); ``make check-utilization`` passes (56.60%); ``make check-scan-balance`` passes (1,985 to 1,988 flops, 0.15%); ``make scan-shift`` passes on both levels' routed netlists; ``make fourstate-netlist`` passes; ``make check-em`` passes (highest use 47.16% of the 125 C limits); ``make check-ir-share`` passes (top 0.928% VDD and 0.811% VSS, summed with the partition 1.002% and 0.885%).
