@@ -11,7 +11,7 @@ chip,die_area_um2,6.76e+06
 chip,excepted_endpoints,1296
 chip,exceptions,28
 chip,hold_slack_ns,-0.066142
-chip,max_delays_ns,33.775
+chip,max_delays_ns,28.775
 chip,multicycles,8
 chip,period_ns,9.775
 chip,power_mw,70.4633

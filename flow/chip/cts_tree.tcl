@@ -167,6 +167,45 @@ foreach inst [lsort -unique $port_registers] {
 }
 
 # ============================================================================
+# Front-end capture registers and the sample clock divider
+# ============================================================================
+
+# In shift mode the front-end inputs are timed against clk_core at their
+# pads with a 0 ns minimum, so their capture registers' hold wants an
+# early clock. In func and mbist the same paths count from the forwarded
+# sample clocks, which the divider register launches. The capture
+# registers and the divider go to one point, 0.3 ns before the mean at
+# the slow corner, so that the functional setup keeps its slack while the
+# shift hold gains the move at the fast corner. On the ECO trial of commit
+# 85d0aeb the capture registers stood 0.14 ns after the mean, and
+# captured[7] missed shift hold by 0.10 ns with 0.88 ns of setup in func.
+set capture_registers {}
+foreach path [find_timing_paths -from [get_ports {fe_a_i[*] fe_a_q[*] fe_b_i[*] fe_b_q[*]}] \
+                -path_delay max -scenes slow -group_path_count 64 -endpoint_path_count 1] {
+  set end [get_property $path endpoint]
+  if {[string match */* [get_full_name $end]]} {
+    lappend capture_registers [sta::sta_to_db_inst [get_cells -of_objects $end]]
+  }
+}
+set divider_net [[[$block findInst u_smp_clk_buf.u_cell] findITerm A] getNet]
+foreach iterm [$divider_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    lappend capture_registers [$iterm getInst]
+  }
+}
+set capture_registers [lsort -unique $capture_registers]
+if {[llength $capture_registers] < 9} {
+  error "[llength $capture_registers] front-end capture and divider registers found, 9 expected"
+}
+foreach inst $capture_registers {
+  if {[$inst findITerm CLK] eq "NULL"} {
+    error "capture register [$inst getName] has no CLK pin"
+  }
+  retap $block [$inst findITerm CLK] [expr {$mean_slow - 0.3}] sg13g2_buf_8 \
+    [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+}
+
+# ============================================================================
 # SPI test clock
 # ============================================================================
 
