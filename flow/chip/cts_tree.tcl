@@ -24,9 +24,38 @@ proc worst_pin_slack {pin min_max} {
 
 set block [ord::get_db_block]
 
-# Tree nets with room for one more load: the nearest ones, and the ones
-# whose drivers switch earliest, which lie near the root wherever they run
-proc tree_taps {block x y} {
+# The clocks that reach a pin, by name
+proc pin_clocks {pin} {
+  return [lsort -unique [lmap clock [get_property $pin clocks] {get_name $clock}]]
+}
+
+# The net at the head of a net's chain of buffers: the clock pad's net for
+# the core clock's trees, a clock gate's or the SPI clock mux's output for
+# the trees behind them
+proc tree_root {net} {
+  for {set level 0} {$level < 64} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  error "[$net getName]: no head of its buffer chain within 64 levels"
+}
+
+# Tree nets with room for one more load that carry exactly the clocks of
+# the net a pin hangs on now and stem from the same head: the nearest
+# ones, and the ones whose drivers switch earliest, which lie near the
+# root wherever they run. Without these tests a tap of the SPI clock's
+# tree or one behind a clock gate could serve, since arrivals are compared
+# as numbers (a core register was hung on the SPI tree on the clean run of
+# commit ccf51b6, which missed setup by 27 ns).
+proc tree_taps {block x y clocks root} {
   set taps {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 8} {
@@ -41,9 +70,12 @@ proc tree_taps {block x y} {
     if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
       continue
     }
+    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    if {[pin_clocks $pin] ne $clocks || [tree_root $net] ne $root} {
+      continue
+    }
     lassign [$driver getAvgXY] found driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
     lappend taps [list $distance [get_property $pin arrival_max_rise] $net]
   }
   set nearest [lrange [lsort -integer -index 0 $taps] 0 11]
@@ -66,7 +98,11 @@ proc retap {block iterm target master label} {
 
   lassign [$iterm getAvgXY] found pin_x pin_y
   set old_net [$iterm getNet]
-  set taps [tree_taps $block $pin_x $pin_y]
+  set clocks [pin_clocks [get_pins $pin_name]]
+  if {[llength $clocks] == 0} {
+    error "$pin_name: no clock reaches it"
+  }
+  set taps [tree_taps $block $pin_x $pin_y $clocks [tree_root $old_net]]
   set name ${label}_clock
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set buffer_net [odb::dbNet_create $block ${name}_net]
