@@ -1,6 +1,6 @@
 # ============================================================================
 # eco_clocks.tcl
-# Clock delay at output launch registers that stand too early once routed
+# Clock delay at port registers that stand too early once routed
 # ============================================================================
 
 # The tree stage moves the launch registers of scan_out, bist_pass and
@@ -20,6 +20,17 @@
 # round, since the same registers launch into the core; at 0.35 ns most
 # take one buffer and keep 0.15 ns from the limit.
 #
+# The tree stage also moves the eight front-end capture registers and the
+# sample clock divider to 0.3 ns before the mean. On the ECO trial of
+# commit d28333b the capture registers stood 0.59 ns before the mean in
+# sign-off (at 1.596 ns, mean 2.189), with 0.17 to 0.38 ns of shift hold
+# at the fast corner and 0.46 to 1.06 ns of functional setup at the slow
+# one. They are held to the same rule, keeping the setup slack of the
+# paths that they launch; the divider keeps that of the front-end inputs,
+# which count from the clocks that it forwards. Their shift hold is not
+# timed in these rounds: one buffer costs about 0.04 ns of it at the fast
+# corner.
+#
 # Sourced by eco.tcl; the hook acts in the mbist and functional rounds,
 # after electrical repair and ahead of timing repair.
 
@@ -28,16 +39,30 @@ set eco_port_slack 0.10
 set eco_port_buffer sg13g2_buf_2
 set eco_port_limit 4
 
-proc port_clock_slack {port} {
+# Worst setup slack at the slow corner of the paths that a list of
+# find_timing_paths arguments selects
+proc port_clock_slack {selection} {
   set worst 1e9
-  foreach path [find_timing_paths -to $port -path_delay max -scenes slow] {
+  foreach path [find_timing_paths {*}$selection -path_delay max -scenes slow \
+                  -group_path_count 64 -endpoint_path_count 1] {
     set worst [expr {min($worst, [get_property $path slack])}]
   }
   return $worst
 }
 
-# Clock pin of the launch register of each output port on the core clock,
-# with the ports whose slack it must keep, as timer objects
+proc clock_pin_of {cell} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      return $pin
+    }
+  }
+  error "[get_full_name $cell] has no CLK pin"
+}
+
+# Clock pin of each port register that the tree stage moves early, with
+# the path selections whose setup slack its delay must keep, as timer
+# objects: the launch register of each output port on the core clock,
+# each front-end capture register and the sample clock divider
 proc launch_registers {} {
   set launch [dict create]
   foreach port [get_ports {scan_out[*] bist_pass bist_fail}] {
@@ -46,13 +71,35 @@ proc launch_registers {} {
       if {![[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
         continue
       }
-      foreach pin [get_pins -of_objects $cell] {
-        if {[get_property $pin lib_pin_name] eq "CLK"} {
-          dict lappend launch $pin $port
-        }
-      }
+      dict lappend launch [clock_pin_of $cell] [list -to $port]
     }
   }
+  if {[dict size $launch] == 0} {
+    error "no launch register found behind scan_out, bist_pass or bist_fail"
+  }
+  set fe_ports [get_ports {fe_a_i[*] fe_a_q[*] fe_b_i[*] fe_b_q[*]}]
+  set captures 0
+  foreach path [find_timing_paths -from $fe_ports -path_delay max -scenes slow \
+                  -group_path_count 64 -endpoint_path_count 1] {
+    set cell [get_cells -of_objects [get_property $path endpoint]]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
+      set pin [clock_pin_of $cell]
+      dict lappend launch $pin [list -from $pin]
+      incr captures
+    }
+  }
+  if {$captures < 8} {
+    error "$captures front-end capture registers found, 8 expected"
+  }
+  set divider ""
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins u_smp_clk_buf.u_cell/A]] \
+                 -filter "direction == output"] {
+    set divider [get_cells -of_objects $pin]
+  }
+  if {$divider eq ""} {
+    error "no sample clock divider drives u_smp_clk_buf.u_cell/A"
+  }
+  dict lappend launch [clock_pin_of $divider] [list -from $fe_ports]
   return $launch
 }
 
@@ -62,12 +109,9 @@ proc delay_early_port_clocks {stage} {
   puts [format "%s port_clock_mean_slow %.3f" $stage $mean]
 
   set launch [launch_registers]
-  if {[dict size $launch] == 0} {
-    error "$stage: no launch register found behind scan_out, bist_pass or bist_fail"
-  }
 
   set inserted 0
-  dict for {pin ports} $launch {
+  dict for {pin selections} $launch {
     set pin_name [get_full_name $pin]
     set before [get_property $pin arrival_max_rise]
     set count 0
@@ -82,11 +126,11 @@ proc delay_early_port_clocks {stage} {
                     ${stage}_port_clock_${inserted} $x $y]
       set clock_net [$iterm getNet]
       set slack 1e9
-      foreach port $ports {
-        set slack [expr {min($slack, [port_clock_slack $port])}]
+      foreach selection $selections {
+        set slack [expr {min($slack, [port_clock_slack $selection])}]
       }
       if {$slack < $eco_port_slack} {
-        # The output budget comes first: the last buffer comes out again.
+        # The budget comes first: the last buffer comes out again.
         $iterm disconnect
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $clock_net

@@ -13,7 +13,18 @@
 # 1.23 ns against 1.2 on the clean run of commit 6bad7fb); its buffer
 # goes to the point of the core nearest the pad. Nets to the chip's ports,
 # the pads' outside pins, are left alone.
+#
+# A rerouted net can come out slower in sign-off than the round saw it:
+# on the ECO trial of commit d28333b an sg13g2_o21ai_1 drove a 280 um net
+# at 2.656 ns in sign-off (limit 2.507) that no round had listed. Slews
+# are therefore read against a design limit of buffer_slew_limit ns as
+# well, the tighter limit counting. OpenSTA keeps the tighter of two such
+# limits, so this one holds for the rest of the round, whose timing
+# repair then keeps to it too; the next round reads its SDC afresh.
+set ::buffer_slew_limit 2.25
+
 proc buffer_weak_drivers {stage master_name} {
+  set_max_transition $::buffer_slew_limit [current_design]
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -violators
   set text [utl::teeStringEnd]
