@@ -26,10 +26,12 @@
 # sign-off (at 1.596 ns, mean 2.189), with 0.17 to 0.38 ns of shift hold
 # at the fast corner and 0.46 to 1.06 ns of functional setup at the slow
 # one. They are held to the same rule, keeping the setup slack of the
-# paths that they launch; the divider keeps that of the front-end inputs,
-# which count from the clocks that it forwards. Their shift hold is not
-# timed in these rounds: one buffer costs about 0.04 ns of it at the fast
-# corner.
+# paths that they launch. Their shift hold is not timed in these rounds:
+# one buffer costs about 0.04 ns of it at the fast corner. The divider is
+# left where the tree put it: with buffers in front of its clock pin, the
+# source of the generated sample clock, the mbist round's repair_timing
+# stopped on an assertion in OpenSTA's required-time search on two builds
+# of commit e60fac3.
 #
 # Sourced by eco.tcl; the hook acts in the mbist and functional rounds,
 # after electrical repair and ahead of timing repair.
@@ -91,15 +93,6 @@ proc launch_registers {} {
   if {$captures < 8} {
     error "$captures front-end capture registers found, 8 expected"
   }
-  set divider ""
-  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins u_smp_clk_buf.u_cell/A]] \
-                 -filter "direction == output"] {
-    set divider [get_cells -of_objects $pin]
-  }
-  if {$divider eq ""} {
-    error "no sample clock divider drives u_smp_clk_buf.u_cell/A"
-  }
-  dict lappend launch [clock_pin_of $divider] [list -from $fe_ports]
   return $launch
 }
 
