@@ -46,3 +46,8 @@ chip_eco_modes,chip,2672acc,eco,0.136,,0.047,0,0,,trial C: port register clocks 
 chip_eco_modes,chip,2672acc,final,0.064,,-0.097,0,,476700,trial C sign-off FAIL: min-area patches lost (routing and drc); shift removal and fe hold; 1 cap pin; port skew closed
 chip_eco_modes,chip,85d0aeb,eco,0.164,,0.055,0,0,,trial D: last passes repair setup and buffer weak drivers; mbist_last figures; func +0.136
 chip_eco_modes,chip,85d0aeb,final,0.070,,-0.136,0,0,477030,trial D sign-off: electrical and port skew pass; shift removal -0.100 and fe hold -0.136 open; DRC LVS routing pass
+chip_reset_capture,chip,5f6885b+tree,route,-0.404,-5.780,0.051,0,0,,trial E: ccf51b6 tree stage (capture registers and divider 0.3 ns early) on trial D's placement; 6 threads
+chip_reset_capture,chip,5f6885b+tree,final,-0.025,,0.038,0,,,trial E sign-off (slack clocks electrical only): removal +0.337 and fe hold met; port skew 0.594 (capture registers); one slew net 2.656/2.507
+chip_reset_capture,chip,ccf51b6,route,-26.950,-31.189,,0,0,,clean run stopped: captured[3] hung on the SPI clock tree by the tap search
+chip_reset_capture,chip,e60fac3,route,-0.353,,0.027,0,0,,clean run from an empty build: route as intended; ECO mbist round aborted in repair_timing after the divider's clock buffers
+chip_reset_capture,chip,7e1c1ce,eco,0.518,,0.056,0,0,,ECO rerun on e60fac3's route: mbist round passed with the divider left out (19 port clock buffers)

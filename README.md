@@ -33,7 +33,9 @@ Since then the chip's ECO stage has been changed and tried four times (trials A 
 | Flat timing | setup met; shift hold as above; fast skew bound 0.118 ns against 0.05 | skew bounds 0.578 and 0.102 ns |
 | Utilization, scan balance, scan shift, electromigration, four-state on the netlists | pass (56.60%; 0.15%; highest grid use 47.16%) | pass |
 
-No clean `make signoff` of the new scripts has been run yet.
+This session changed the reset bound and the front-end capture clocks (run record `runs/chip_reset_capture.rst`): the bound on `rst_n` in func and mbist is one core period instead of 5.0 ns (commit `ccf51b6`, reasons in the constraints and in `doc/floorplan.rst` section 6), and the tree stage moves the eight front-end capture registers and the sample clock divider 0.3 ns ahead of the mean, so that shift hold gains and functional setup keeps its slack. On trial E (that tree stage on trial D's placement, `signoff run --only slack,clocks,electrical`), both shift misses closed: removal at the reset synchronizer +0.337 ns and hold met everywhere (+0.038 ns). Trial E showed three new misses (the capture registers 0.594 ns before the mean once routed, one net at 2.656 ns slew against 2.507, and a -0.025 ns setup path through that net), which the ECO stage of commit `e60fac3` repairs.
+
+Three clean `make signoff` runs were started: that of `ccf51b6` was stopped when the tree stage hung a capture register on the SPI clock's tree (fixed in `d28333b`), that of `d28333b` was stopped for `e60fac3`, and that of `e60fac3` built the partition to SIGNOFF PASS (28 checks) and passed the four-state and scan shift scripts, but its chip ECO stage aborted in OpenSTA once buffers stood in front of the divider's clock pin (fixed in `7e1c1ce`, which leaves the divider out of the ECO's clock hook). The ECO stage of `7e1c1ce` was then run again on that clean run's routed chip; its results, as far as they came before this commit, are in `runs/chip_reset_capture.rst` section 7. So no clean `make signoff` of the current scripts has completed.
 
 The targets table comes from the clean run of `6bad7fb`, unless the row names another. The RTL is frozen at commit `1d371e9` (`runs/rtl_freeze.rst`), with `NUM_CHANNELS = 8`.
 
@@ -66,18 +68,18 @@ The targets table comes from the clean run of `6bad7fb`, unless the row names an
 
 Closed: the specification (`doc/`), the RTL (frozen), the reference model, the chip testbench (eleven runs, all passing on RTL and on both levels' netlists), coverage and mutants at both levels, the partition from RTL to GDS with SIGNOFF PASS in the clean run and in its release run, and on the chip: the floorplan with the middle passage, the pad ring with ports on the pads' Metal5 pins, setup in every mode at every corner and hold in func and mbist, port budgets, port register skew and electrical limits (trial D), routing, DRC, LVS, the scripted ECO stage, GDS with seal ring and fill, the hand-off documents and views, and the project's checks for utilization, IR share, electromigration, scan balance, scan shift and four-state reset.
 
-Open, each in `signoff/pending` with its figure and cause (figures from trial D, `runs/chip_eco_modes.rst`):
-- Removal in shift mode at the reset synchronizer's two clear pins (-0.100 ns at fast). `rst_n` must reach them after the tree's clock in shift mode and within the 5.0 ns bound in func and mbist; with the path's delay 2.8 times longer at the slow corner than at the fast one, the window between the two is 0.031 ns wide at the fast corner, less than a sixth of one delay cell. Four attempts have ended on one side of it (the tree stage, the ECO shift round, a 0.2 ns margin, last passes). The next is an earlier clock at the synchronizer's two flops, which the bound on `rst_n` does not see.
-- Hold in shift mode from the front-end inputs into `u_sample_capture` (-0.136 ns at fast), the same kind of window between shift hold and func setup; trial C missed by 0.044 ns, and trial D, whose last mbist pass also repairs setup, by more. An earlier clock at those registers widens it too.
-- Flat timing: setup passes; the top registers that capture from the partitions stand 0.098 and 0.118 ns after the partitions' means at the fast corner (0.05 allowed), and the shift misses above.
-- The stricter antenna deck's two nets at 200.4 and 202.2 (clean run of `6bad7fb`; not run on the trials).
+Open, each in `signoff/pending` with its figure and cause:
+- Timing at the chip. Trial D (`runs/chip_eco_modes.rst`) missed shift removal at the reset synchronizer (-0.100 ns) and shift hold from the front-end inputs (-0.136 ns); both closed on trial E (`runs/chip_reset_capture.rst`), whose own misses (port register skew 0.594 ns at the capture registers, one slew net, a -0.025 ns setup path) the ECO stage of `e60fac3` and `7e1c1ce` addresses. No sign-off of a database built with those scripts exists yet.
+- Flat timing: setup passes; at the fast corner the top registers that capture from the partitions stand up to 0.098 and 0.118 ns after the partitions' means (0.05 allowed). They are 114 `u_slave_loop.input_record` registers; with the launch side and the slow bound, the top registers on `g_corr[1]`'s paths spread over 0.104 ns where the bounds leave 0.1 (`runs/chip_reset_capture.rst` section 5). The fix, earlier taps for their leaf buffers in the tree stage, was not tried.
+- The stricter antenna deck's two nets at 200.4 and 202.2 (clean run of `6bad7fb`; not run since).
 
 Closed since the clean run, on trial D: port register skew (the ECO stage delays the output launch registers' clocks on extracted parasitics, `flow/chip/eco_clocks.tcl`), and every slew and load limit (the last passes buffer weak drivers).
 
 Noticed and left alone:
 - An interrupt clear written in the last cycle of a sweep releases the score map that was just published (`doc/interface.rst` section 4.3.2). The RTL is frozen, so the document gives the firmware rule that avoids it, and no testbench run covers it yet.
 - The grid electromigration check derates the kit's 105 C current limits to 125 C by Black's equation with assumed figures (0.9 eV, n = 2), since the kit gives none (`runs/own_checks.rst` section 9).
-- `flow/chip/cts_tree.tcl` still inserts its buffers with its own OpenDB edits, of the same shape as `buffer_at_pin` in `flow/common/drivers.tcl` (the duplicates tool lists the pair). It was left apart so that the clock tree stage's inputs stay unchanged.
+- `flow/chip/cts_tree.tcl` still inserts its buffers with its own OpenDB edits, of the same shape as `buffer_at_pin` in `flow/common/drivers.tcl` (the duplicates tool lists the pair). It was first left apart so that the tree stage's inputs stayed unchanged; the stage has changed since, and folding the two was not done.
+- A design limit set by `set_max_transition` in an OpenROAD session could not be raised again by a second call (the tighter value stayed), so the 2.25 ns reading limit of `buffer_weak_drivers` holds for the rest of each ECO round.
 - The route stage of the trials' build gave setup -0.379 ns where the clean run of the same scripts at the same thread count gave -0.443 ns; the cause was not looked for.
 - `doc/handoff.rst` keeps the clean run's timing tables; the trials are not in it.
 
