@@ -115,4 +115,22 @@ The chip's stages up to route ran as intended. The tree stage's retaps took taps
    eco_mbist port_clock_buffers 19
    eco_mbist after:  setup +0.518  hold_fast +0.056
 
-That run was stopped at 03:17 UTC during its functional round by a termination sent to trial E3's process group, which it shared (trial E3 was the same scripts on trial E's route, kept only as a cross-check). It was started again at 03:37 UTC from the same ``route.odb``.
+That run was stopped at 03:17 UTC during its functional round by a termination sent to trial E3's process group, which it shared (trial E3 was the same scripts on trial E's route, kept only as a cross-check). It was started again at 03:37 UTC from the same ``route.odb`` and ended at 04:22 UTC (final stage included)::
+
+   eco_shift       after: setup +0.936  hold_fast +0.043
+   eco_mbist       after: setup +0.518  hold_fast +0.056   (19 port clock buffers)
+   eco_func        after: setup +0.503  hold_fast +0.060   (no port clock buffer)
+   eco_shift_last  after: setup +0.933  hold_fast +0.044
+   eco_mbist_last  after: setup +0.507  hold_fast +0.057
+
+``signoff run signoff/chip.toml --only slack,clocks,electrical -j 8`` on its final database (the other checks were not run: DRC alone takes over half an hour)::
+
+   OPEN  slack        62 of 63 items passed
+         fail hold/shift/fast_1p32V_m40C: -0.027846 ns, fe_a_i[1] to u_sample_capture.captured[7]$_DFFE_PN0P_/D; 1 of 12165 endpoints miss
+   PASS  electrical   28 of 28 items passed
+   PASS  clocks       21 of 21 items passed
+   figures: setup_slack_ns=0.08786 hold_slack_ns=-0.027846
+
+Against trial D: removal at the reset synchronizer is met, port register skew and every slew and load limit pass, setup is met in every mode at every corner (+0.088 ns), and shift hold misses at one endpoint by 0.028 ns (from -0.136 ns at three). That miss is the ECO's own: the mbist round's port clock hook put two buffers in front of ``captured[7]``'s clock pin (0.497 to 0.292 ns before the mean on the killed run's log), after the shift round had timed its hold, and the last shift pass leaves input ports out of hold repair. The functional setup of the same paths has 0.46 ns or more to spare (trial E), so the next attempt is to let the last shift pass repair hold from the front-end inputs, or to hold each capture register's clock delay to its shift hold.
+
+Project checks on the same database: ``make check-utilization`` passes (56.60%), ``make check-scan-balance`` passes (1,985 to 1,988 flops, 0.15%), and ``make check-flat-timing`` fails: setup met in every mode (+0.088 ns), hold in func and mbist +0.049 ns, shift hold -0.028 ns (the miss above), and the fast skew bound 0.100 ns for both partitions (0.05 allowed; section 5). Electromigration, IR share, the stricter antenna deck, GDS, DRC, LVS and the hand-off were not run on this database.

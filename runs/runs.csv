@@ -51,3 +51,4 @@ chip_reset_capture,chip,5f6885b+tree,final,-0.025,,0.038,0,,,trial E sign-off (s
 chip_reset_capture,chip,ccf51b6,route,-26.950,-31.189,,0,0,,clean run stopped: captured[3] hung on the SPI clock tree by the tap search
 chip_reset_capture,chip,e60fac3,route,-0.353,,0.027,0,0,,clean run from an empty build: route as intended; ECO mbist round aborted in repair_timing after the divider's clock buffers
 chip_reset_capture,chip,7e1c1ce,eco,0.518,,0.056,0,0,,ECO rerun on e60fac3's route: mbist round passed with the divider left out (19 port clock buffers)
+chip_reset_capture,chip,7e1c1ce,final,0.088,,-0.028,0,,,ECO rerun on e60fac3's route; sign-off slack clocks electrical only: electrical and clocks pass; shift hold -0.028 at captured[7] (1 endpoint); removal met

@@ -35,7 +35,19 @@ Since then the chip's ECO stage has been changed and tried four times (trials A 
 
 This session changed the reset bound and the front-end capture clocks (run record `runs/chip_reset_capture.rst`): the bound on `rst_n` in func and mbist is one core period instead of 5.0 ns (commit `ccf51b6`, reasons in the constraints and in `doc/floorplan.rst` section 6), and the tree stage moves the eight front-end capture registers and the sample clock divider 0.3 ns ahead of the mean, so that shift hold gains and functional setup keeps its slack. On trial E (that tree stage on trial D's placement, `signoff run --only slack,clocks,electrical`), both shift misses closed: removal at the reset synchronizer +0.337 ns and hold met everywhere (+0.038 ns). Trial E showed three new misses (the capture registers 0.594 ns before the mean once routed, one net at 2.656 ns slew against 2.507, and a -0.025 ns setup path through that net), which the ECO stage of commit `e60fac3` repairs.
 
-Three clean `make signoff` runs were started: that of `ccf51b6` was stopped when the tree stage hung a capture register on the SPI clock's tree (fixed in `d28333b`), that of `d28333b` was stopped for `e60fac3`, and that of `e60fac3` built the partition to SIGNOFF PASS (28 checks) and passed the four-state and scan shift scripts, but its chip ECO stage aborted in OpenSTA once buffers stood in front of the divider's clock pin (fixed in `7e1c1ce`, which leaves the divider out of the ECO's clock hook). The ECO stage of `7e1c1ce` was then run again on that clean run's routed chip; its results, as far as they came before this commit, are in `runs/chip_reset_capture.rst` section 7. So no clean `make signoff` of the current scripts has completed.
+Three clean `make signoff` runs were started: that of `ccf51b6` was stopped when the tree stage hung a capture register on the SPI clock's tree (fixed in `d28333b`), that of `d28333b` was stopped for `e60fac3`, and that of `e60fac3` built the partition to SIGNOFF PASS (28 checks) and passed the four-state and scan shift scripts, but its chip ECO stage aborted in OpenSTA once buffers stood in front of the divider's clock pin (fixed in `7e1c1ce`, which leaves the divider out of the ECO's clock hook). The ECO stage of `7e1c1ce` was then run again on that clean run's routed chip (`THREADS=8 make LEVEL=chip final`, stages up to route kept), and `signoff run --only slack,clocks,electrical` on its final database gave (`runs/chip_reset_capture.rst` section 7):
+
+| Check or script | ECO of `7e1c1ce` on the route of `e60fac3` | Trial D |
+|---|---|---|
+| Port register skew (`clocks`) | pass (21 of 21) | pass |
+| Slew, capacitance, fanout (`electrical`) | pass (28 of 28) | pass |
+| Setup, every mode and corner | met (+0.088 ns) | met (+0.070 ns) |
+| Shift removal at the reset synchronizer | met | -0.100 ns (fast) |
+| Shift hold from the front-end inputs | -0.028 ns (fast), one endpoint (`captured[7]`) | -0.136 ns (fast), three endpoints |
+| Flat timing | setup met; shift hold as above; fast skew bound 0.100 ns against 0.05 | setup met; fast skew bound 0.118 ns |
+| Utilization, scan balance | pass (56.60%; 0.15%) | pass |
+
+The other sign-off checks (routing, DRC, LVS, IR, antennas, record) and the electromigration, IR share and stricter antenna scripts were not run on that database, and no clean `make signoff` of the current scripts has completed.
 
 The targets table comes from the clean run of `6bad7fb`, unless the row names another. The RTL is frozen at commit `1d371e9` (`runs/rtl_freeze.rst`), with `NUM_CHANNELS = 8`.
 
@@ -69,8 +81,8 @@ The targets table comes from the clean run of `6bad7fb`, unless the row names an
 Closed: the specification (`doc/`), the RTL (frozen), the reference model, the chip testbench (eleven runs, all passing on RTL and on both levels' netlists), coverage and mutants at both levels, the partition from RTL to GDS with SIGNOFF PASS in the clean run and in its release run, and on the chip: the floorplan with the middle passage, the pad ring with ports on the pads' Metal5 pins, setup in every mode at every corner and hold in func and mbist, port budgets, port register skew and electrical limits (trial D), routing, DRC, LVS, the scripted ECO stage, GDS with seal ring and fill, the hand-off documents and views, and the project's checks for utilization, IR share, electromigration, scan balance, scan shift and four-state reset.
 
 Open, each in `signoff/pending` with its figure and cause:
-- Timing at the chip. Trial D (`runs/chip_eco_modes.rst`) missed shift removal at the reset synchronizer (-0.100 ns) and shift hold from the front-end inputs (-0.136 ns); both closed on trial E (`runs/chip_reset_capture.rst`), whose own misses (port register skew 0.594 ns at the capture registers, one slew net, a -0.025 ns setup path) the ECO stage of `e60fac3` and `7e1c1ce` addresses. No sign-off of a database built with those scripts exists yet.
-- Flat timing: setup passes; at the fast corner the top registers that capture from the partitions stand up to 0.098 and 0.118 ns after the partitions' means (0.05 allowed). They are 114 `u_slave_loop.input_record` registers; with the launch side and the slow bound, the top registers on `g_corr[1]`'s paths spread over 0.104 ns where the bounds leave 0.1 (`runs/chip_reset_capture.rst` section 5). The fix, earlier taps for their leaf buffers in the tree stage, was not tried.
+- Shift hold from `fe_a_i[1]` into `u_sample_capture.captured[7]`, -0.028 ns at the fast corner (ECO of `7e1c1ce`). The ECO's mbist round delays the capture registers' clocks to keep the port register skew after the shift round has timed their hold, and the last shift pass leaves input ports out of hold repair; the paths' functional setup has 0.46 ns or more to spare, so the last shift pass can pad them (not yet tried). Removal at the reset synchronizer closed with the one-period bound on `rst_n`.
+- Flat timing: setup passes; at the fast corner the top registers that capture from the partitions stand 0.100 ns after both partitions' means (0.05 allowed; 0.098 and 0.118 ns on trial D). They are 114 `u_slave_loop.input_record` registers; with the launch side and the slow bound, the top registers on `g_corr[1]`'s paths spread over 0.104 ns where the bounds leave 0.1 (`runs/chip_reset_capture.rst` section 5). The fix, earlier taps for their leaf buffers in the tree stage, was not tried.
 - The stricter antenna deck's two nets at 200.4 and 202.2 (clean run of `6bad7fb`; not run since).
 
 Closed since the clean run, on trial D: port register skew (the ECO stage delays the output launch registers' clocks on extracted parasitics, `flow/chip/eco_clocks.tcl`), and every slew and load limit (the last passes buffer weak drivers).
