@@ -26,6 +26,7 @@
 #   MACRO_LEFS        LEF views of macros and pads
 #   MACRO_LIBS_SLOW   Liberty views at the slow corner, likewise _FAST, _TYP
 #   MACRO_GDS         GDS of macros, merged into final.gds
+#   ECO_INPUTS        further files that the eco stage's hook reads
 #   EXTRA_DONT_USE    cells kept out of synthesis and repair
 #   BUFFER_PORTS      1 to buffer every port before repair, 0 where pads are
 #   CHECK_DB          database that 'check' judges, place.odb by default
@@ -79,6 +80,7 @@ EXTRA_DONT_USE  ?=
 BUFFER_PORTS    ?= 1
 CHECK_DB        ?= $(BUILD)/place.odb
 MACRO_GDS       ?=
+ECO_INPUTS      ?=
 
 include $(LEVEL_DIR)/config.mk
 
@@ -109,7 +111,8 @@ CTS_SHIFT   := $(wildcard $(LEVEL_DIR)/cts_shift.tcl)
 ROUTE_HOOKS := $(wildcard $(LEVEL_DIR)/route_diodes.tcl)
 ECO_HOOKS   := $(wildcard $(LEVEL_DIR)/eco_clocks.tcl)
 FINAL_FROM  := $(if $(filter 1,$(ECO)),eco,route)
-VIEWS       := $(foreach corner,slow fast typ,$(BUILD)/$(DESIGN_TOP)_$(corner).lib)
+VIEWS       := $(foreach corner,slow fast typ,$(BUILD)/$(DESIGN_TOP)_$(corner).lib \
+                 $(BUILD)/$(DESIGN_TOP)_$(corner)_clock.txt)
 
 export LEVEL BUILD LEVEL_DIR THREADS PLATFORM_DIR DESIGN_TOP RTL_FILES
 export RTL_INCLUDES SDC_FILES DIE_AREA CORE_AREA PLACE_DENSITY
@@ -159,7 +162,7 @@ $(BUILD)/route.inputs: $(BUILD)/cts.odb FORCE
 
 $(BUILD)/eco.inputs: $(BUILD)/route.odb FORCE
 	@flow/common/stamp.sh $@ $< flow/common/eco.tcl flow/common/report.tcl flow/common/detail.tcl \
-	  flow/common/repair.tcl flow/common/drivers.tcl $(ECO_HOOKS) \
+	  flow/common/repair.tcl flow/common/drivers.tcl $(ECO_HOOKS) $(ECO_INPUTS) \
 	  $(LOAD_TCL) $(SDC_FILES) $(PLATFORM_DIR)/rcx_patterns.rules \
 	  -- $(ROUTE_LAYERS) $(CLOCK_LAYERS) $(DONT_USE_CELLS) $(THREADS)
 
@@ -247,7 +250,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 	  $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(MACRO_GDS) > $(BUILD)/stream.log 2>&1 \
 	  || { cat $(BUILD)/stream.log; exit 1; }
 
-$(BUILD)/$(DESIGN_TOP)_%.lib: $(BUILD)/views.inputs
+$(BUILD)/$(DESIGN_TOP)_%.lib $(BUILD)/$(DESIGN_TOP)_%_clock.txt: $(BUILD)/views.inputs
 	VIEW_CORNER=$* $(OPENROAD) -log $(BUILD)/views_$*.log flow/common/views.tcl
 
 # ============================================================================

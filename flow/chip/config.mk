@@ -25,6 +25,11 @@ PARTITION_VIEWS := $(PARTITION_DIR)/nanyuki_correlator.lef \
                    $(PARTITION_DIR)/nanyuki_correlator_slow.lib \
                    $(PARTITION_DIR)/nanyuki_correlator_typ.lib \
                    $(PARTITION_DIR)/nanyuki_correlator_fast.lib
+# The partition's mean insertion delay at each corner, which the eco
+# stage's hook centres the partition's clock pins with
+PARTITION_CLOCKS := $(PARTITION_DIR)/nanyuki_correlator_slow_clock.txt \
+                    $(PARTITION_DIR)/nanyuki_correlator_fast_clock.txt
+ECO_INPUTS       = $(PARTITION_CLOCKS)
 STANDIN_DIR     := $(BUILD)/abstract
 STANDIN_VIEWS   := $(STANDIN_DIR)/nanyuki_correlator.lef \
                    $(STANDIN_DIR)/nanyuki_correlator_slow.lib
@@ -56,7 +61,7 @@ MACRO_LIBS_TYP = $(PAD_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
 $(STANDIN_VIEWS) &: flow/chip/placeholder_abstract.py rtl/nanyuki_correlator.sv
 	python3 flow/chip/placeholder_abstract.py --out $(STANDIN_DIR)
 
-$(PARTITION_VIEWS):
+$(PARTITION_VIEWS) $(PARTITION_CLOCKS):
 	@echo "$@ is missing: build the partition first (make LEVEL=correlator final)"
 	@exit 1
 

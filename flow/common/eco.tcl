@@ -35,7 +35,17 @@ set mode [regsub {^[^_]*_} [file rootname [file tail $sdc]] {}]
 # 0.23 to 0.24 ns at the fast corner and 0.63 to 0.71 ns at the slow one,
 # and func and mbist fell from +0.142 ns to -0.535 ns (the bound on rst_n)
 # and -0.428 ns (fe_a_i[0]).
+#
+# A level may name input ports whose hold the last pass does repair
+# (eco_level_last_inputs, given the mode): then the pass pads with
+# buffers only, in steps of about 0.04 ns at the fast corner, and the
+# delay cells are left out of it. On the chip these are the synchronous
+# inputs (flow/chip/eco_clocks.tcl): the mbist round's clock delay at the
+# front-end capture registers took the shift hold of fe_a_i[1] to
+# -0.028 ns after the shift round had repaired it (ECO of commit
+# 7e1c1ce), while their func setup kept 0.46 ns or more.
 set last_pass [expr {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) eq "last"}]
+set round_mode $mode
 if {$last_pass} {
   set mode ${mode}_last
 }
@@ -51,7 +61,21 @@ set ::clock_tree_built 1
 read_sdc_checked $sdc
 if {$last_pass} {
   # In this session only: the committed SDC stays as it is.
-  set_false_path -hold -from [all_inputs -no_clocks]
+  set padded {}
+  if {[llength [info procs eco_level_last_inputs]]} {
+    set padded [lmap port [eco_level_last_inputs $round_mode] {get_full_name $port}]
+  }
+  set held_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni $padded} {
+      lappend held_inputs $port
+    }
+  }
+  set_false_path -hold -from $held_inputs
+  puts "eco_$mode inputs_padded [llength $padded]"
+  if {[llength $padded] > 0} {
+    set_dont_use [get_lib_cells sg13g2_dlygate4sd*]
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -63,6 +63,23 @@ unset_case_analysis [get_ports scan_en]
 # View
 # ----------------------------------------------------------------------------
 
+# The mean late arrival of the clock's rising edge at the level's
+# registers, from its clock port, for a top that places its own registers
+# against this block's (flow/chip/eco_clocks.tcl); the flat timing check
+# measures insertion delay the same way. The view itself holds only the
+# earliest and latest register.
+set late {}
+foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+  lappend late [get_property $pin arrival_max_rise]
+}
+if {[llength $late] == 0} {
+  error "no clk_core register in $top"
+}
+set clock_file [open $build/${top}_${corner}_clock.txt w]
+puts $clock_file "# Written by flow/common/views.tcl: mean late clk_core insertion delay in ns at the $corner corner"
+puts $clock_file [format %.4f [expr {[tcl::mathop::+ {*}$late] / double([llength $late])}]]
+close $clock_file
+
 puts "view $corner setup_wns [format %.3f [sta::worst_slack -max]]"
 puts "view $corner hold_wns [format %.3f [sta::worst_slack -min]]"
 write_timing_model -library_name ${top}_$corner -cell_name $top $build/${top}_$corner.lib
