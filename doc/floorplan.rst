@@ -186,3 +186,26 @@ Disabled arc A1 to X                              SPI clock mux, test clock inpu
 The bound on ``rst_n`` is one core period, as for the other asynchronous inputs of the synchronizers, so that both flops of the reset synchronizer see the release within one cycle of each other. Up to commit ``5f6885b`` it was 5.0 ns, a figure with no reason of its own, which left the shift mode's removal check at the same two clear pins a window of 0.031 ns at the fast corner (``runs/chip_eco_modes.rst``, section 4).
 
 The front-end capture register fires in the third core cycle after the sample clock's rising edge, so its setup is checked at that edge and its hold at the launching edge. ``irq`` and ``epoch`` change one core cycle after the sample clock's rising edge, and the front-ends sample them three core cycles later, so their setup is checked over those three cycles and their hold against the front-end edge one core cycle before the launch.
+
+7. Clock tree across the hierarchy
+==================================
+
+The tree builder (``flow/common/cts.tcl``) builds the core clock's tree over the top's registers and the SRAM and partition clock pins. Three groups of clock pins are then moved by the level's hooks, since the budgets put them elsewhere than the mean arrival at the top's registers.
+
+=================================================  =====================================================  ==========================================
+Pins                                               Where the budgets want them                            Moved by
+=================================================  =====================================================  ==========================================
+Launch registers of ``scan_out``, ``bist_pass``,   Early: their pads take 4.3 to 4.9 ns into 10 pF        Tree stage: tap 0.3 ns before the mean;
+``bist_fail``                                      against a 2 ns output budget                           ECO: buffers where more than 0.35 ns early
+Eight front-end capture registers                  Early: their shift hold from the inputs at 0 ns        As above
+Partition clock pins                               The partition's mean on the top registers at its       Tree stage: tap for the top's mean at
+                                                   pins (the partition's port budgets)                    slow; ECO: centred on the four bounds
+=================================================  =====================================================  ==========================================
+
+The partition's port budgets (``constraints/correlator_func.sdc``) count from the mean clock arrival at the partition's registers, and so put the top's register on each path at that mean. A top register may launch late or capture early by 0.5 ns at the slow corner, the placement allowance in each budget, and may launch early or capture late by 0.05 ns at the fast corner, the hold margin that the partition was repaired with. ``make check-flat-timing`` judges the four bounds on the flat chip. The tree stage places each partition clock pin by placement estimates, and the routed top stands later than those: on the clean run of commit ``e60fac3`` the mean at the top's registers was 2.066 ns (slow) at the tree stage and 2.341 ns in flat timing after the ECO of commit ``7e1c1ce``, with both partitions' means 0.13 to 0.14 ns before it.
+
+The ECO stage's mbist and functional rounds therefore try chains of one to three buffers in front of both partitions' clock pins on extracted parasitics, the same chain at each copy so that the copies keep their skew to each other, and keep the chain that leaves the widest margin to the four bounds (``flow/chip/eco_clocks.tcl``). The partition's mean late insertion delay at each corner comes from its views stage, which writes it beside each Liberty view; the view itself holds only its earliest and latest register.
+
+The window is narrow (``runs/chip_partition_clocks.rst`` section 2). At the fast corner the slave loop's 136 ``input_record`` registers capture from the partitions up to 0.1 ns after their means, while the earliest top launcher stands 0.03 ns after, so the partitions' clocks may move only 0.05 to 0.076 ns later. At the slow corner the ambiguity engine's ``scan_out`` launch registers, moved early for their pads, capture from the second partition 0.33 ns before its mean, which leaves 0.17 ns. A buffer moves a clock pin a little over twice as far at the slow corner as at the fast one. One ``sg13g2_buf_8`` at each copy met all four bounds on trial G, with 0.002 ns to spare on the binding one.
+
+Each ECO round times only its own mode, and every round routes each net again. The clock moves of the mbist and functional rounds come after the shift round has repaired shift hold, and the shift hold of the inputs against their 0 ns budget moves with them. The last shift pass (``ECO_PASS=last``) therefore repairs the shift hold of every synchronous input, with buffers only, in steps of about 0.04 ns at the fast corner, so that the input paths' functional setup keeps its slack; ``rst_n`` and ``spi_cs_n``, the asynchronous clears, are left out.

@@ -9,7 +9,7 @@ NANYUKI-HDG Package and Test Hand-off
 
 NANYUKI-HDG is a dual-antenna GPS L1 heading baseband on IHP SG13G2, built as a full chip with 48 pads for a QFN package with twelve pads per side. All core logic runs on ``clk_core`` at 102.3 MHz. The chip carries four scan chains and one March C- controller that tests all seven SRAM macros.
 
-The design is not signed off. Both levels have been taken to GDS, and the correlator partition passes sign-off, also under the release bars. The chip fails it on setup (8 endpoints), on removal at the reset synchronizer in scan mode, on slew and load at some pins, and on the skew of its output launch registers. Section 4 gives the figures. The pinout and the scan chain tables below are generated from the routed database by ``make handoff-docs``, which also checks the pinout against the finished GDS, so they follow every new layout.
+Both levels are signed off: the clean ``make signoff`` of commit ``d3c2092`` (``runs/chip_partition_clocks.rst``, section 6) gave SIGNOFF PASS for the correlator partition and for the chip, and the project's own checks pass. The kit's stricter antenna deck still flags two gates inside one SRAM (section 4.5). Section 4 gives the figures. The pinout and the scan chain tables below are generated from the routed database by ``make handoff-docs``, which also checks the pinout against the finished GDS, so they follow every new layout.
 
 1. Deliverables
 ===============
@@ -71,7 +71,7 @@ The scan mode is timed at 25 MHz (40 ns) with every port against ``clk_core`` at
 
 .. include:: handoff_scan_chains.rst
 
-Chain 1 holds the MISO register of the SPI slave (``u_spi_slave.miso_bit``), which is clocked on the falling edge of the test clock. It passes its bit on within the same cycle, so chain 1 needs one clock fewer than its flop count (*NANYUKI-HDG Ports, Registers and Timing*, section 3.4). Every chain must be loaded and unloaded with the shift clocks of the table.
+Chain 2 holds the MISO register of the SPI slave (``u_spi_slave.miso_bit``), which is clocked on the falling edge of the test clock. It passes its bit on within the same cycle, so chain 2 needs one clock fewer than its flop count (*NANYUKI-HDG Ports, Registers and Timing*, section 3.4). Every chain must be loaded and unloaded with the shift clocks of the table.
 
 ``doc/handoff_scan_chains.csv`` lists every scan flop with its chain, its position counted from ``scan_in`` (position 1 takes the bit from the pad), its instance in the routed netlists and the clock edge that it samples on (``rise`` or ``fall``). A flop of a partition is named by its copy, as in ``g_corr[1].u_corr/queue[262]$_DFF_PN0_``. The bit shifted in first ends in the flop with the highest position, and the flop with the highest position is the first to appear at ``scan_out``.
 
@@ -116,7 +116,7 @@ A clean run therefore reads ``0x00000006``, and a run in which only the heading 
 3.3 Results
 -----------
 
-The scan shift simulation (``make scan-shift``) was run on the final databases of commit ``e900ef4``, with the partition's routed netlist in both copies (``runs/scan_shift.rst``, section 6). It shifts pseudo-random bits into every chain at once, a different stream on each, and checks every bit and each chain's length against the traced one. The table gives the results.
+The scan shift simulation (``make scan-shift``) was first run on the final databases of commit ``e900ef4``, with the partition's routed netlist in both copies (``runs/scan_shift.rst``, section 6). It shifts pseudo-random bits into every chain at once, a different stream on each, and checks every bit and each chain's length against the traced one. The table gives those results. In the clean run of commit ``d3c2092`` the chip's run passed again, with chains of 1,985, 1,988, 1,985 and 1,988 clocks and no bit wrong (chain 2 holds 1,986 flops, one of them on the falling edge, as section 3.1 lists).
 
 ===========  =====================  ==============  ==============  ========
 Level        Lengths (clocks)       Bits per chain  Bits wrong      Result
@@ -146,72 +146,61 @@ The cycle count of 10,246 is recorded as ``bench_mbist_cycles`` in ``runs/signof
 4. Timing, IR, electromigration and power results
 =================================================
 
-The figures of this section are taken from the clean sign-off run of the released database, and until that run exists each table holds the figures of the run named in its introduction.
+The figures of this section are taken from the clean ``make signoff`` of commit ``d3c2092`` (``runs/chip_partition_clocks.rst``, section 6).
 
 4.1 Timing
 ----------
 
-The clean ``make signoff`` of commit ``6bad7fb`` (``runs/chip_clean_signoff.rst``) gave the worst slack in ns below for every mode and corner, from its sign-off report. Hold in shift mode includes the removal check at the reset synchronizer, which misses by 0.066 ns at fast. The same run gave a static drop of 0.928% on VDD and 0.811% on VSS at the top (1.00% and 0.89% summed with the partition), a highest grid current-density use of 49.3%, and 70.46 mW in the workload run, of which 38.49 mW is the SRAMs' estimate.
-
-=====  ======  ========  ========
-Mode   Corner  Setup     Hold
-=====  ======  ========  ========
-func   slow    +0.109    +0.281
-func   typ     +1.265    +0.136
-func   fast    +1.772    +0.047
-shift  slow    +0.796    +0.112
-shift  typ     +4.222    -0.009
-shift  fast    +5.976    -0.066
-mbist  slow    +0.109    +0.281
-mbist  typ     +1.265    +0.136
-mbist  fast    +1.772    +0.047
-=====  ======  ========  ========
-
-The tables that follow, with the removal and output budget columns, come from the earlier sign-off. The table gives the worst slack in ns of the chip for every mode and corner, from the chip's sign-off run on the build of commit ``8f5cfff`` (``runs/chip_route_passage.rst``, per-path tables ``build/signoff/chip/timing/MODE/CORNER/sta.tsv`` of that build), with 5% OCV and extracted parasitics. Input port budgets are part of setup and hold, and the output columns are the output port budgets. At the fast corner the SRAMs are timed with the kit's views at -55 C and the standard cells at -40 C.
+The clean ``make signoff`` of commit ``d3c2092`` gave the worst slack in ns below for every mode and corner, from the chip's sign-off report (``build/signoff/chip/report.json`` of that run), with 5% OCV and extracted parasitics. Input port budgets are part of setup and hold, and the output columns are the output port budgets. At the fast corner the SRAMs are timed with the kit's views at -55 C and the standard cells at -40 C. Hold in shift mode covers the scan chains and the inputs against the tester's 0 ns minimum.
 
 =====  ======  =======  =======  ========  =======  ============  ===========
 Mode   Corner  Setup    Hold     Recovery  Removal  Output setup  Output hold
 =====  ======  =======  =======  ========  =======  ============  ===========
-func   slow    -0.267   +0.247   +0.421    +1.241   +0.772        +5.475
-func   typ     +1.221   +0.128   +1.405    +0.711   +3.346        +3.182
-func   fast    +1.774   +0.048   +1.953    +0.421   +4.632        +2.103
-shift  slow    +5.770   +0.246   +22.662   -0.099   +0.829        +5.475
-shift  typ     +7.462   +0.128   +25.513   -0.112   +4.251        +3.182
-shift  fast    +8.318   +0.048   +27.111   -0.101   +6.009        +2.103
-mbist  slow    -0.267   +0.247   +0.421    +1.241   +0.772        +5.475
-mbist  typ     +1.221   +0.128   +1.405    +0.711   +3.346        +3.182
-mbist  fast    +1.774   +0.048   +1.953    +0.421   +4.632        +2.103
+func   slow    +0.107   +0.261   +0.455    +0.664   +0.429        +5.974
+func   typ     +1.275   +0.140   +2.101    +0.396   +3.083        +3.486
+func   fast    +1.814   +0.048   +2.298    +0.258   +4.400        +2.314
+shift  slow    +5.522   +0.261   +20.602   +1.128   +0.785        +5.974
+shift  typ     +7.311   +0.126   +24.278   +0.623   +4.215        +3.486
+shift  fast    +8.226   +0.031   +26.387   +0.357   +5.970        +2.314
+mbist  slow    +0.107   +0.261   +0.455    +0.664   +0.429        +5.974
+mbist  typ     +1.275   +0.140   +2.101    +0.396   +3.083        +3.486
+mbist  fast    +1.814   +0.048   +2.298    +0.258   +4.400        +2.314
 =====  ======  =======  =======  ========  =======  ============  ===========
 
-The setup misses are 8 slave loop paths into the offset registers, and the removal misses the reset synchronizer's two clear pins, which ``rst_n`` reaches straight from its pad in scan mode. The partition passes sign-off, also under the release bars, with a worst setup slack of +2.536 ns and a worst hold slack of +0.036 ns over its modes and corners (``runs/release_correlator.rst``).
+The worst setup paths run from the slave loop's gain register into the offset registers. The output launch registers stand at most 0.456 ns before the mean clock arrival at the top's registers (0.5 allowed), and the worst clock pin slew at typical is 36 ps. Flat timing of the chip with the partition's netlist in both copies (``make check-flat-timing``) agrees: setup +0.107 ns, hold +0.048 ns in func and mbist and +0.031 ns in shift. The partition passes sign-off with a worst setup slack of +2.154 ns and a worst hold slack of +0.039 ns over its modes and corners.
 
 4.2 Static IR drop
 ------------------
 
-The table gives the static drop of each core rail as a share of the supply, per level and summed. The partition's figures come from its release run, the top's from the chip's sign-off run on the build of commit ``8f5cfff`` (``runs/chip_route_passage.rst``). The chip's rails are fed at the ten core supply pads, the pads' own current is left out, and ``IOVDD`` and ``IOVSS`` were not analysed. The SRAM currents rest on the kit's SRAM power model, so the figures are estimates.
+The table gives the static drop of each core rail as a share of the supply, per level and summed, from both levels' sign-off runs in the clean run of commit ``d3c2092``. The chip's rails are fed at the ten core supply pads, the pads' own current is left out, and ``IOVDD`` and ``IOVSS`` were not analysed. The SRAM currents rest on the kit's SRAM power model, so the figures are estimates.
 
 =====  ==========  =========  ==========  ===========================
 Rail   Partition   Top        Sum         Limits
 =====  ==========  =========  ==========  ===========================
-VDD    0.07%       0.40%      0.47%       1% partition, 2% top, 3%
-VSS    0.08%       0.37%      0.45%       1% partition, 2% top, 3%
+VDD    0.074%      0.929%     1.003%      1% partition, 2% top, 3%
+VSS    0.074%      0.812%     0.886%      1% partition, 2% top, 3%
 =====  ==========  =========  ==========  ===========================
 
 4.3 Electromigration
 --------------------
 
-``make check-em`` holds every resistor of both levels' IR current tables to the kit's DC current-density limits (SG13G2 Process Specification, section 2.15), derated from 105 C to 125 C by Black's equation with assumed figures (``runs/own_checks.rst``, section 9). On the build of commit ``8f5cfff`` every segment passed. The table gives the tightest layers.
+``make check-em`` holds every resistor of both levels' IR current tables to the kit's DC current-density limits (SG13G2 Process Specification, section 2.15), derated from 105 C to 125 C by Black's equation with assumed figures (``runs/own_checks.rst``, section 9). In the clean run of commit ``d3c2092`` every segment passed. The table gives the tightest layers.
 
 ==========  ======  ==========  ============
 Level       Rail    Layer       Use
 ==========  ======  ==========  ============
-chip        VDD     Metal1      35.6%
-chip        VSS     Metal1      35.1%
-correlator  VDD     Metal1      22.3%
-correlator  VSS     Metal1      21.5%
+chip        VDD     Metal1      45.2%
+chip        VSS     Metal1      47.9%
+correlator  VDD     Metal1      21.2%
+correlator  VSS     Metal1      21.0%
 ==========  ======  ==========  ============
 
 4.4 Power
 ---------
 
-The chip's power in the workload run of the testbench at the typical corner (1.2 V, 25 C) is about 70.7 mW on the build of commit ``8f5cfff``: 32.07 mW in the top's instances, summed from the sign-off power step's instance table, and 2 x 19.31 mW for the partitions from their own run. The SRAMs count with the internal power of the kit's Liberty views, which is zero or small on most pins, so their share is an estimate. Glitch power is left out because the activity comes from a simulation without cell delays. The first sign-off's breakdown (commit ``e900ef4``, 70.66 mW) was 13.61 mW in the clock network, 11.78 mW in registers, 0.21 mW in combinational logic, 38.65 mW in the partitions and SRAMs and 6.40 mW in the pads.
+The chip's power in the workload run of the testbench at the typical corner (1.2 V, 25 C) is 70.63 mW in the clean run of commit ``d3c2092``: 13.77 mW in the clock network, 11.80 mW in registers, 0.16 mW in combinational logic, 38.49 mW in the partitions and SRAMs (each partition counts with the 19.23 mW of its own run) and 6.40 mW in the pads. The SRAMs count with the internal power of the kit's Liberty views, which is zero or small on most pins, so their share is an estimate. Glitch power is left out because the activity comes from a simulation without cell delays.
+
+4.5 Antennas
+------------
+
+Sign-off's antenna check passes at both levels. The kit's antenna deck without diode credit (``make chip-antenna-strict``, ``runs/chip_antenna_strict.rst``) flags two gates at a cumulative ratio of 211.5 against 200, inside the loop state SRAM (``u_slave_loop.u_loop_state``) under its ``A_BIST_MEN``, ``A_CLK`` and ``A_MEN`` pins, on the clean run's GDS. This is the one open item of the chip.

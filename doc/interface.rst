@@ -85,7 +85,7 @@ MBIST       0              0            Functional mode with a memory test start
 Scan        1              0 or 1       ``clk_core`` clocks every flop, ``rst_n`` acts directly
 ==========  =============  ===========  =============================================================
 
-In scan mode ``spi_sclk`` is replaced by ``clk_core`` and the reset synchronizer is bypassed, so the tester controls reset directly. Scan shift runs at 25 MHz through four chains from ``scan_in[i]`` to ``scan_out[i]``. ``spi_cs_n`` must be held low during shift, because it clears the SPI frame registers asynchronously and they lie on chain 1. The MISO register on chain 1 is clocked on the falling edge, so chain 1 shifts in one clock fewer than its flop count.
+In scan mode ``spi_sclk`` is replaced by ``clk_core`` and the reset synchronizer is bypassed, so the tester controls reset directly. Scan shift runs at 25 MHz through four chains from ``scan_in[i]`` to ``scan_out[i]``. ``spi_cs_n`` must be held low during shift, because it clears the SPI frame registers asynchronously and they lie on chain 1. The MISO register on chain 2 is clocked on the falling edge, so chain 2 shifts in one clock fewer than its flop count.
 
 4. SPI protocol
 ===============

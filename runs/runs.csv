@@ -52,3 +52,6 @@ chip_reset_capture,chip,ccf51b6,route,-26.950,-31.189,,0,0,,clean run stopped: c
 chip_reset_capture,chip,e60fac3,route,-0.353,,0.027,0,0,,clean run from an empty build: route as intended; ECO mbist round aborted in repair_timing after the divider's clock buffers
 chip_reset_capture,chip,7e1c1ce,eco,0.518,,0.056,0,0,,ECO rerun on e60fac3's route: mbist round passed with the divider left out (19 port clock buffers)
 chip_reset_capture,chip,7e1c1ce,final,0.088,,-0.028,0,,,ECO rerun on e60fac3's route; sign-off slack clocks electrical only: electrical and clocks pass; shift hold -0.028 at captured[7] (1 endpoint); removal met
+chip_partition_clocks,chip,7e1c1ce+last_pass,final,0.061,,-0.002,0,,,trial F (last shift pass on fe inputs only) on e60fac3's route; sign-off slack clocks electrical only: fe hold met; spi_mosi hold -0.002; flat capture late 0.113
+chip_partition_clocks,chip,a2fe43d,final,0.107,,0.031,0,0,,trial G on e60fac3's route: chip SIGNOFF PASS (31 checks); flat timing and make checks pass; strict antenna deck 2 gates at 211.5
+chip_partition_clocks,chip,d3c2092,final,0.107,,0.031,0,0,477258,clean make signoff (THREADS=8; 1 h 59 min): correlator and chip SIGNOFF PASS; make checks pass; strict antenna deck 2 gates at 211.5

@@ -4,96 +4,81 @@ NANYUKI-HDG is a dual-antenna GPS L1 heading baseband for single-board GNSS comp
 
 ![Routed chip](runs/chip_route.png)
 
-*Routed chip of ECO trial D, commit `85d0aeb` (run record `runs/chip_eco_modes.rst`): SRAMs in blue, the two correlator partitions in green, top-level cells coloured by unit (slave loop red, ambiguity engine blue, dump store violet, register file orange, SPI pink), fill cells left out.*
+*Routed chip of the clean `make signoff` of commit `d3c2092` (run record `runs/chip_partition_clocks.rst`): SRAMs in blue, the two correlator partitions in green, top-level cells coloured by unit (slave loop red, ambiguity engine blue, dump store violet, register file orange, SPI pink), fill cells left out.*
 
 ## Status
 
-The design is **not signed off**. The last clean `make signoff` is of commit `6bad7fb` (`THREADS=8`, empty build folder, 2 h 44 min, run record `runs/chip_clean_signoff.rst`). It built both levels to GDS and gave:
+Both levels are signed off. The clean `make signoff` of commit `d3c2092` (`THREADS=8`, empty build folder, 1 h 59 min, run record `runs/chip_partition_clocks.rst` section 6) built both levels to GDS and gave:
 
 | Level or script | Result |
 |---|---|
-| `correlator` sign-off | **SIGNOFF PASS** (27 checks); the release run on the same database also passes (`runs/release_correlator.rst`) |
-| `chip` sign-off | SIGNOFF FAIL: slack, clocks and electrical open with three small misses; `record` failed against the figures of an older build, which `runs/signoff.csv` now replaces with this run's |
-| Four-state, scan shift, hand-off views and documents | pass |
-| Utilization, IR share, scan balance, electromigration | pass |
-| Flat timing | fail on its skew bounds and the shift removal miss |
-| Stricter antenna deck | fail, two nets at ratios of 200.4 and 202.2 (limit 200) |
+| `correlator` sign-off | **SIGNOFF PASS** (28 checks) |
+| `chip` sign-off | **SIGNOFF PASS** (31 checks; `frozen`, `rebuilt` and `faults` not applicable) |
+| Four-state reset (RTL and netlists), scan shift, hand-off views and documents | pass |
+| `make checks`: flat timing, utilization, IR share, scan balance, grid electromigration | pass |
+| Stricter antenna deck (`make chip-antenna-strict`) | **fail**: two gates at a ratio of 211.5 (limit 200), open in `signoff/pending` |
 
-Since then the chip's ECO stage has been changed and tried four times (trials A to D) on one routed chip, built by `make` from an empty build folder with the scripts up to the route stage unchanged (run record `runs/chip_eco_modes.rst`). The partition's sign-off on that build gave SIGNOFF PASS (28 checks). The chip's sign-off of trial D, commit `85d0aeb`, gave:
+The figures in this README come from that run unless a row names another. How each class of the first full pass's misses went, from that pass (commit `e900ef4`, `runs/chip_route_signoff.rst`) through the clean run of `6bad7fb` (`runs/chip_clean_signoff.rst`) to the clean run of `d3c2092`:
 
-| Check or script | Trial D | Clean run of `6bad7fb` |
-|---|---|---|
-| Port register skew (`clocks`) | pass; the six output launch registers 0.25 to 0.28 ns before the mean at the ECO round | 0.599 ns against 0.5 |
-| Slew, capacitance, fanout (`electrical`) | pass on every pin | one pad output at 1.23 ns against 1.2 |
-| Setup, every mode and corner | met | met (+0.109 ns) |
-| Shift removal at the reset synchronizer | -0.100 ns (fast) | -0.066 ns (fast) |
-| Shift hold from the front-end inputs | -0.136 ns (fast) on `fe_a_i[1]` | met |
-| Routing, DRC, LVS, IR, record and the other checks | pass | pass (DRC and LVS), record failed |
-| Verdict | SIGNOFF FAIL: `clocks` and `electrical` pass but their pending rows were still listed, which this commit removes; `slack` open | SIGNOFF FAIL |
-| Flat timing | setup met; shift hold as above; fast skew bound 0.118 ns against 0.05 | skew bounds 0.578 and 0.102 ns |
-| Utilization, scan balance, scan shift, electromigration, four-state on the netlists | pass (56.60%; 0.15%; highest grid use 47.16%) | pass |
+| Class | First full pass | Clean run of `6bad7fb` | Clean run of `d3c2092` |
+|---|---|---|---|
+| Setup, every mode and corner | -4.880 ns, 87 endpoints | +0.109 ns | +0.107 ns |
+| Hold, every mode and corner | 320, 247 and 182 endpoints | +0.047 ns (func and mbist); shift met but for removal | +0.048 ns (func and mbist), +0.031 ns (shift) |
+| SPI shift hold; `spi_cs_n` removal | -1.482 ns, 212 endpoints; -0.599 and -0.934 ns | met | met |
+| Reset synchronizer removal in shift | met | -0.066 ns (fast), 2 endpoints | +0.357 ns (fast) |
+| Output budgets (`scan_out[1]`, `spi_miso`) | -0.330 and -0.444 ns | met | met (+0.429 and +0.785 ns, slow) |
+| Port register skew (0.5 ns) | 0.945 ns (commit `8f5cfff`) | 0.599 ns | 0.456 ns |
+| Clock pin slew at typical (150 ps) | 249 ps at the divider | 37 ps | 36 ps |
+| Slew and load limits | 276 slew and 101 load pins | 1 pin (1.23 ns against 1.2) | none |
+| Routing check | fail | pass | pass |
+| Flat timing's skew bounds | partition registers 0.44 to 0.74 ns after the top's (0.5) | 0.578 ns (slow, 0.5) and 0.102 ns (fast, 0.05) | met: 0.046 and 0.048 ns (fast), 0.460 ns (slow) |
+| Stricter antenna deck | not run | 2 gates at 200.7 and 202.3 | 2 gates at 211.5 |
 
-This session changed the reset bound and the front-end capture clocks (run record `runs/chip_reset_capture.rst`): the bound on `rst_n` in func and mbist is one core period instead of 5.0 ns (commit `ccf51b6`, reasons in the constraints and in `doc/floorplan.rst` section 6), and the tree stage moves the eight front-end capture registers and the sample clock divider 0.3 ns ahead of the mean, so that shift hold gains and functional setup keeps its slack. On trial E (that tree stage on trial D's placement, `signoff run --only slack,clocks,electrical`), both shift misses closed: removal at the reset synchronizer +0.337 ns and hold met everywhere (+0.038 ns). Trial E showed three new misses (the capture registers 0.594 ns before the mean once routed, one net at 2.656 ns slew against 2.507, and a -0.025 ns setup path through that net), which the ECO stage of commit `e60fac3` repairs.
+What closed the last misses (`runs/chip_reset_capture.rst`, `runs/chip_partition_clocks.rst`): the bound on `rst_n` became one core period (commit `ccf51b6`); the tree stage moves the front-end capture registers and the divider 0.3 ns ahead of the mean (`ccf51b6`, `d28333b`); the ECO's port clock hook holds them and the output launch registers to the port register rule on extracted parasitics (`e60fac3`, `7e1c1ce`); the last shift pass repairs the shift hold of every synchronous input with buffers only, and the mbist and functional rounds put one chain of buffers in front of both partitions' clock pins, chosen on extracted parasitics against the four skew bounds of the partition's budgets (`a2fe43d`, `doc/floorplan.rst` section 7).
 
-Three clean `make signoff` runs were started: that of `ccf51b6` was stopped when the tree stage hung a capture register on the SPI clock's tree (fixed in `d28333b`), that of `d28333b` was stopped for `e60fac3`, and that of `e60fac3` built the partition to SIGNOFF PASS (28 checks) and passed the four-state and scan shift scripts, but its chip ECO stage aborted in OpenSTA once buffers stood in front of the divider's clock pin (fixed in `7e1c1ce`, which leaves the divider out of the ECO's clock hook). The ECO stage of `7e1c1ce` was then run again on that clean run's routed chip (`THREADS=8 make LEVEL=chip final`, stages up to route kept), and `signoff run --only slack,clocks,electrical` on its final database gave (`runs/chip_reset_capture.rst` section 7):
-
-| Check or script | ECO of `7e1c1ce` on the route of `e60fac3` | Trial D |
-|---|---|---|
-| Port register skew (`clocks`) | pass (21 of 21) | pass |
-| Slew, capacitance, fanout (`electrical`) | pass (28 of 28) | pass |
-| Setup, every mode and corner | met (+0.088 ns) | met (+0.070 ns) |
-| Shift removal at the reset synchronizer | met | -0.100 ns (fast) |
-| Shift hold from the front-end inputs | -0.028 ns (fast), one endpoint (`captured[7]`) | -0.136 ns (fast), three endpoints |
-| Flat timing | setup met; shift hold as above; fast skew bound 0.100 ns against 0.05 | setup met; fast skew bound 0.118 ns |
-| Utilization, scan balance | pass (56.60%; 0.15%) | pass |
-
-The other sign-off checks (routing, DRC, LVS, IR, antennas, record) and the electromigration, IR share and stricter antenna scripts were not run on that database, and no clean `make signoff` of the current scripts has completed.
-
-The targets table comes from the clean run of `6bad7fb`, unless the row names another. The RTL is frozen at commit `1d371e9` (`runs/rtl_freeze.rst`), with `NUM_CHANNELS = 8`.
+The RTL is frozen at commit `1d371e9` (`runs/rtl_freeze.rst`), with `NUM_CHANNELS = 8`.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.3 ns uncertainty | 9.775 ns, WNS >= 0 | partition +2.154 ns; chip +0.109 ns (func and mbist), from -0.267 ns at commit `8f5cfff` and -4.880 ns before the floorplan change; flat timing agrees | sign-off of both levels, `make check-flat-timing` |
-| Hold, every mode and corner | >= 0 | partition +0.039 ns (shift, fast); chip +0.047 ns (func and mbist, fast) and +0.112 ns (shift, slow) | sign-off |
-| Recovery and removal | >= 0 | chip removal -0.066 ns (fast) and -0.009 ns (typical) at the reset synchronizer's two clear pins in shift mode; recovery +1.52 ns (func, slow) | sign-off |
-| Port budgets (FE 18/2 ns, SPI 22 and 20 ns, others 2 ns, shift 10 ns) | met | met on every port | sign-off |
-| Clock pin slew at typical, port register skew | 150 ps, 0.5 ns | slew 37 ps; port skew 0.599 ns (five output launch registers early once extracted), from 0.945 ns | sign-off `clocks` |
-| Slew, capacitance, fanout | Liberty and SDC limits | one pin over: the `test_mode` pad's core output, 1.23 ns against 1.2 (from 25 slew and 20 load pins) | sign-off `electrical` |
-| Partition registers against the top's | within the port budgets | one top register captures 0.578 ns before the second partition's mean (0.5 allowed); 0.077 and 0.102 ns late at fast (0.05 allowed) | `make check-flat-timing` |
-| Utilization | 56% | 56.57% (standard cells of both levels and the SRAMs over the 1,900 um core) | `make check-utilization` |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.3 ns uncertainty | 9.775 ns, WNS >= 0 | partition +2.154 ns; chip +0.107 ns (func and mbist, slave loop into the offset registers); flat timing agrees | sign-off of both levels, `make check-flat-timing` |
+| Hold, every mode and corner | >= 0 | partition +0.039 ns; chip +0.048 ns (func and mbist, fast) and +0.031 ns (shift, fast) | sign-off |
+| Recovery and removal | >= 0 | chip recovery +0.455 ns (func, slow), removal +0.258 ns (func, fast, the MISO register's clear) and +0.357 ns (shift, fast, the reset synchronizer) | sign-off |
+| Port budgets (FE 18/2 ns, SPI 22 and 20 ns, others 2 ns, shift 10 ns) | met | met on every port; worst output setup +0.429 ns (`scan_out[3]`, func, slow) | sign-off |
+| Clock pin slew at typical, port register skew | 150 ps, 0.5 ns | slew 36 ps; port skew 0.456 ns (`score_word[55]`) | sign-off `clocks` |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over in any mode or corner | sign-off `electrical` |
+| Partition registers against the top's | within the port budgets | top registers capture at most 0.048 ns after a partition's mean at fast (0.05 allowed) and 0.460 ns before it at slow (0.5) | `make check-flat-timing` |
+| Utilization | 56% | 56.61% (standard cells of both levels and the SRAMs over the 1,900 um core) | `make check-utilization` |
 | Die | 6.76 mm2 goal | 2,600 x 2,600 um, core 1,899.84 x 1,897.56 um | sign-off `goals`, `doc/plan.rst` section 9 |
 | Offset latency, uncontended | <= 10 cycles | 8 | bench `+test=workload` (sign-off) |
 | Best bin after the epoch, beyond (channels - 1) x 1,024 | <= 700 cycles | 21 | bench `+test=workload` (sign-off) |
 | Sweep cycles per double difference | 1,024 | 1,024 | bench `+test=workload` (sign-off) |
 | MBIST of all seven macros | <= 15,000 cycles | 10,246 | bench `+test=mbist` (sign-off) |
 | Four scan chains within 5% | 5% | 1,985 to 1,988 flops, 0.15% apart; shift simulation passes through all four on the routed netlists | `make check-scan-balance`, `make scan-shift` |
-| Static IR drop | 1% partition, 2% top, 3% per rail | partition 0.074% VDD and 0.074% VSS; top 0.928% VDD and 0.811% VSS fed at the core supply pads; summed 1.00% and 0.89% | sign-off, `make check-ir-share` |
-| Grid DC electromigration at 125 C | within the kit's limits | every grid segment of both levels within the derated limits; highest use 49.3% (chip VDD Metal1) | `make check-em` |
-| Power, workload at the typical corner | recorded | 70.46 mW, of which 38.49 mW in the SRAMs (an estimate from the kit's Liberty) and 2 x 19.23 mW in the partitions from their own run | sign-off |
+| Static IR drop | 1% partition, 2% top, 3% per rail | partition 0.074% VDD and 0.074% VSS; top 0.929% VDD and 0.812% VSS fed at the core supply pads | sign-off, `make check-ir-share` |
+| Grid DC electromigration at 125 C | within the kit's limits | every grid segment of both levels within the derated limits; highest use 47.94% | `make check-em` |
+| Power, workload at the typical corner | recorded | 70.63 mW: 38.49 mW in the partitions (2 x 19.23 mW from their own run) and SRAMs, 13.77 mW in the clock network, 11.80 mW in registers, 6.40 mW in the pads | sign-off |
 | Signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | as stated | chip signals on Metal2 to Metal5 (Metal1 for pin access), clocks on Metal4 and Metal5, ports on the pads' Metal5 pins | sign-off `routing` |
-| DRC, LVS, antennas | clean | both levels: DRC with density, LVS and the sign-off antenna check pass, router 0 violations. The stricter antenna deck flags two nets at 200.4 and 202.2 (limit 200) | sign-off, `make chip-antenna-strict` |
+| DRC, LVS, antennas | clean | both levels: DRC with density, LVS and the sign-off antenna check pass, router 0 violations. The stricter antenna deck flags two gates at 211.5 (limit 200) | sign-off, `make chip-antenna-strict` |
 | Seal ring and fill at the chip | present, density met | seal ring and tiled fill; density in the chip's DRC | `make chip-gds`, sign-off |
 | Mutants | 85% of 30, 70% of 20 | chip 93.3% and 95.0%; partition 96.7% and 80.0% | sign-off |
 | Coverage | 90% lines and branches | 98.7% lines, 97.1% branches (chip); 99.5% and 98.7% (partition) | sign-off, in CI |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the RTL (frozen), the reference model, the chip testbench (eleven runs, all passing on RTL and on both levels' netlists), coverage and mutants at both levels, the partition from RTL to GDS with SIGNOFF PASS in the clean run and in its release run, and on the chip: the floorplan with the middle passage, the pad ring with ports on the pads' Metal5 pins, setup in every mode at every corner and hold in func and mbist, port budgets, port register skew and electrical limits (trial D), routing, DRC, LVS, the scripted ECO stage, GDS with seal ring and fill, the hand-off documents and views, and the project's checks for utilization, IR share, electromigration, scan balance, scan shift and four-state reset.
+Closed: the specification (`doc/`), the RTL (frozen), the reference model, the chip testbench (eleven runs, all passing on RTL and on both levels' netlists), coverage and mutants at both levels, both levels from RTL to GDS with SIGNOFF PASS in one clean `make signoff`, the floorplan with the middle passage, the pad ring with ports on the pads' Metal5 pins, the scripted ECO stage, GDS with seal ring and fill, the hand-off documents and views, and the project's checks for flat timing, utilization, IR share, electromigration, scan balance, scan shift and four-state reset.
 
-Open, each in `signoff/pending` with its figure and cause:
-- Shift hold from `fe_a_i[1]` into `u_sample_capture.captured[7]`, -0.028 ns at the fast corner (ECO of `7e1c1ce`). The ECO's mbist round delays the capture registers' clocks to keep the port register skew after the shift round has timed their hold, and the last shift pass leaves input ports out of hold repair; the paths' functional setup has 0.46 ns or more to spare, so the last shift pass can pad them (not yet tried). Removal at the reset synchronizer closed with the one-period bound on `rst_n`.
-- Flat timing: setup passes; at the fast corner the top registers that capture from the partitions stand 0.100 ns after both partitions' means (0.05 allowed; 0.098 and 0.118 ns on trial D). They are 114 `u_slave_loop.input_record` registers; with the launch side and the slow bound, the top registers on `g_corr[1]`'s paths spread over 0.104 ns where the bounds leave 0.1 (`runs/chip_reset_capture.rst` section 5). The fix, earlier taps for their leaf buffers in the tree stage, was not tried.
-- The stricter antenna deck's two nets at 200.4 and 202.2 (clean run of `6bad7fb`; not run since).
+Open, in `signoff/pending` with its figure and cause:
+- The stricter antenna deck (the kit's deck without diode credit, `runs/chip_antenna_strict.rst`) flags two gates at a ratio of 211.5 (limit 200), inside the loop state SRAM under its `A_BIST_MEN`, `A_CLK` and `A_MEN` pins. Which of those nets reaches them was not traced. Sign-off's own antenna check passes. A diode at the SRAM pin, or a short stub from a driver beside it, is the fix at hand; it was not tried.
 
-Closed since the clean run, on trial D: port register skew (the ECO stage delays the output launch registers' clocks on extracted parasitics, `flow/chip/eco_clocks.tcl`), and every slew and load limit (the last passes buffer weak drivers).
+Thin margins, met but worth knowing: the flat timing check's fast skew bound is met by 0.002 to 0.004 ns (the partition clock chain is chosen on the flow's own extraction, whose estimate of that margin was 0.006 ns), and shift hold by 0.031 ns.
 
 Noticed and left alone:
 - An interrupt clear written in the last cycle of a sweep releases the score map that was just published (`doc/interface.rst` section 4.3.2). The RTL is frozen, so the document gives the firmware rule that avoids it, and no testbench run covers it yet.
 - The grid electromigration check derates the kit's 105 C current limits to 125 C by Black's equation with assumed figures (0.9 eV, n = 2), since the kit gives none (`runs/own_checks.rst` section 9).
-- `flow/chip/cts_tree.tcl` still inserts its buffers with its own OpenDB edits, of the same shape as `buffer_at_pin` in `flow/common/drivers.tcl` (the duplicates tool lists the pair). It was first left apart so that the tree stage's inputs stayed unchanged; the stage has changed since, and folding the two was not done.
+- `flow/chip/cts_tree.tcl` still inserts its buffers with its own OpenDB edits, of the same shape as `buffer_at_pin` in `flow/common/drivers.tcl` (the duplicates tool lists the pair). Folding the two would change the tree stage's inputs, and was not done.
 - A design limit set by `set_max_transition` in an OpenROAD session could not be raised again by a second call (the tighter value stayed), so the 2.25 ns reading limit of `buffer_weak_drivers` holds for the rest of each ECO round.
-- The route stage of the trials' build gave setup -0.379 ns where the clean run of the same scripts at the same thread count gave -0.443 ns; the cause was not looked for.
-- `doc/handoff.rst` keeps the clean run's timing tables; the trials are not in it.
+- The route stage does not give the same result on every run of the same inputs at the same thread count: -0.353 ns of setup on two clean runs and -0.328 ns on a third, stopped one; the cause was not looked for. The ECO stage and sign-off gave the same figures on trial G and the clean run of `d3c2092`.
+- After a partition clock chain is tried and taken out again, its feed net has no parasitics until the next extraction, so the ECO round's last margin figure reads a few picoseconds off the first.
 
 ## Release 1.0
 
