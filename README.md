@@ -68,7 +68,7 @@ The RTL is frozen at commit `1d371e9` (`runs/rtl_freeze.rst`), with `NUM_CHANNEL
 Closed: the specification (`doc/`), the RTL (frozen), the reference model, the chip testbench (eleven runs, all passing on RTL and on both levels' netlists), coverage and mutants at both levels, both levels from RTL to GDS with SIGNOFF PASS in one clean `make signoff`, the floorplan with the middle passage, the pad ring with ports on the pads' Metal5 pins, the scripted ECO stage, GDS with seal ring and fill, the hand-off documents and views, and the project's checks for flat timing, utilization, IR share, electromigration, scan balance, scan shift and four-state reset.
 
 Open, in `signoff/pending` with its figure and cause:
-- The stricter antenna deck (the kit's deck without diode credit, `runs/chip_antenna_strict.rst`) flags two gates at a ratio of 211.5 (limit 200), inside the loop state SRAM under its `A_BIST_MEN`, `A_CLK` and `A_MEN` pins. Which of those nets reaches them was not traced. Sign-off's own antenna check passes. A diode at the SRAM pin, or a short stub from a driver beside it, is the fix at hand; it was not tried.
+- The stricter antenna deck (the kit's deck without diode credit, `runs/chip_antenna_strict.rst`) flags two gates at a ratio of 211.5 (limit 200), inside the loop state SRAM under its `A_BIST_MEN`, `A_CLK` and `A_MEN` pins. Which of those nets reaches them was not traced. Sign-off's own antenna check passes. Since that deck gives a diode no credit, the fix at hand is a buffer beside the SRAM pin, so that the pin's own net is short; it was not tried.
 
 Thin margins, met but worth knowing: the flat timing check's fast skew bound is met by 0.002 to 0.004 ns (the partition clock chain is chosen on the flow's own extraction, whose estimate of that margin was 0.006 ns), and shift hold by 0.031 ns.
 
