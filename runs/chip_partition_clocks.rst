@@ -136,3 +136,16 @@ Chip sign-off, worst slack in ns (``build/signoff/chip/report.json``)::
 ``make checks``: flat timing passes in every mode (setup +0.107 ns, hold +0.048 ns in func and mbist and +0.031 ns in shift, skew bounds met as on trial G), utilization 56.61%, IR share, scan balance and grid electromigration (highest use 47.94% of the 125 C limits) pass.
 
 The strict antenna deck flagged two gates, each on the five layers from Metal3 to TopMetal2, at a cumulative ratio of 211.5 (limit 200), at (1851.50, 1204.59) and (1851.50, 1206.61) um. Both lie inside the loop state SRAM (``u_slave_loop.u_loop_state``, mirrored about the x axis), 31 um from its pin row, under its ``A_BIST_MEN``, ``A_CLK`` and ``A_MEN`` pins at x = 1850.8 to 1852.6 um; which pin's net reaches them was not traced. Sign-off's own antenna check, which gives a diode on the net credit, passes.
+
+7. Release runs
+===============
+
+Both release runs read the databases of the clean run of section 6, on its checkout, with their own output folders::
+
+   signoff run signoff/correlator.toml --release -j 4 --out build/signoff/correlator_release
+   SIGNOFF PASS correlator: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+   signoff run signoff/chip.toml --release -j 8 --out build/signoff/chip_release
+   SIGNOFF PASS chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+The two ran side by side from 08:38 UTC; the chip's took 18 minutes, DRC the longest of its checks. Under the release bars nothing was open: the one pending row, the stricter antenna deck, is the project's own and no sign-off check reads it.

@@ -55,3 +55,4 @@ chip_reset_capture,chip,7e1c1ce,final,0.088,,-0.028,0,,,ECO rerun on e60fac3's r
 chip_partition_clocks,chip,7e1c1ce+last_pass,final,0.061,,-0.002,0,,,trial F (last shift pass on fe inputs only) on e60fac3's route; sign-off slack clocks electrical only: fe hold met; spi_mosi hold -0.002; flat capture late 0.113
 chip_partition_clocks,chip,a2fe43d,final,0.107,,0.031,0,0,,trial G on e60fac3's route: chip SIGNOFF PASS (31 checks); flat timing and make checks pass; strict antenna deck 2 gates at 211.5
 chip_partition_clocks,chip,d3c2092,final,0.107,,0.031,0,0,477258,clean make signoff (THREADS=8; 1 h 59 min): correlator and chip SIGNOFF PASS; make checks pass; strict antenna deck 2 gates at 211.5
+chip_partition_clocks,chip,d3c2092,release,0.107,,0.031,0,0,477258,release runs on the clean run's databases: correlator SIGNOFF PASS (28) and chip SIGNOFF PASS (31) under the release bars

@@ -80,16 +80,16 @@ Noticed and left alone:
 - The route stage does not give the same result on every run of the same inputs at the same thread count: -0.353 ns of setup on two clean runs and -0.328 ns on a third, stopped one; the cause was not looked for. The ECO stage and sign-off gave the same figures on trial G and the clean run of `d3c2092`.
 - After a partition clock chain is tried and taken out again, its feed net has no parasitics until the next extraction, so the ECO round's last margin figure reads a few picoseconds off the first.
 
-## Release 1.0
+## Release 2.0
 
-Release 1.0 is made from the routed database of the clean `make signoff` of commit `6bad7fb`, and the chip in it is **not signed off**. The release runs read that database:
+Release 2.0 is made from the databases of the clean `make signoff` of commit `d3c2092`, and both levels in it are signed off. The release runs read those databases (`runs/chip_partition_clocks.rst` section 7):
 
 | Level | Command | Verdict |
 |---|---|---|
-| `correlator` | `signoff run signoff/correlator.toml --release -j 3` | SIGNOFF PASS, 27 checks (`runs/release_correlator.rst`) |
-| `chip` | `signoff run signoff/chip.toml --release -j 8` | SIGNOFF FAIL on slack, clocks and electrical; 28 checks pass, `record` among them (`runs/chip_clean_signoff.rst` section 5) |
+| `correlator` | `signoff run signoff/correlator.toml --release -j 4` | SIGNOFF PASS, 28 checks |
+| `chip` | `signoff run signoff/chip.toml --release -j 8` | SIGNOFF PASS, 31 checks |
 
-Release notes. The release holds the RTL, the testbench, the constraints by mode, the flow from synthesis to GDS with the ECO stage, the sign-off configurations and the hand-off documents (`doc/handoff.rst`, `doc/integration.rst`); `make handoff` writes the views. Its known limitations are the open items above, each with its best figure: shift removal -0.066 ns at two clear pins, port register skew 0.599 ns, one pad output slew of 1.23 ns, the flat timing skew bounds and the stricter antenna deck's two nets. SRAM power and timing rest on the kit's Liberty models and are estimates.
+Release notes. The release holds the RTL, the testbench, the constraints by mode, the flow from synthesis to GDS with the ECO stage, the sign-off configurations and the hand-off documents (`doc/handoff.rst`, `doc/integration.rst`); `make handoff` writes the views. Its known limitation is the open item above: the kit's stricter antenna deck flags two gates at 211.5 inside the loop state SRAM. SRAM power and timing rest on the kit's Liberty models and are estimates. Release 1.0 was made from the clean run of commit `6bad7fb`, whose chip was not signed off (`runs/chip_clean_signoff.rst` section 5, `runs/release_correlator.rst`).
 
 ## Tools
 
