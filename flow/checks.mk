@@ -7,7 +7,7 @@
 # has its own target. Inputs are not rebuilt here, so a missing database,
 # netlist, SPEF or report fails its check.
 
-THREADS ?= 4
+THREADS ?= 8
 CHECK_PYTHON := openroad -python -no_init -no_splash -threads $(THREADS) -exit
 
 CHECK_CHIP_DB        ?= build/chip/final.odb

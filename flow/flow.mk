@@ -48,7 +48,10 @@
 # hooks run as 'openroad -python HOOK DB' and rewrite DB in place.
 # A stage is rebuilt only when the digest of its inputs changes.
 
-THREADS      ?= 4
+# The released databases were built at eight threads, and the placer,
+# the tree and the routers give another layout at another count. A
+# different count must be given on the command line (make THREADS=n).
+THREADS      := 8
 PYTHON_EXE   ?= python3
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 BUILD        := build/$(LEVEL)
@@ -144,12 +147,12 @@ $(BUILD)/pdn.inputs: $(BUILD)/floorplan.odb FORCE
 
 $(BUILD)/place.inputs: $(BUILD)/pdn.odb FORCE
 	@flow/common/stamp.sh $@ $< flow/common/global_place.tcl \
-	  $(SCAN_STITCH) $(PLACE_TCL) $(LOAD_TCL) $(SDC_FILES) \
+	  $(SCAN_STITCH) $(PLACE_TCL) flow/common/mirror.tcl $(LOAD_TCL) $(SDC_FILES) \
 	  -- $(PLACE_DENSITY) $(SCAN_CHAINS) $(SIGNAL_LAYERS) $(DONT_USE_CELLS) \
 	  $(BUFFER_PORTS) $(THREADS)
 
 $(BUILD)/cts.inputs: $(BUILD)/place.odb FORCE
-	@flow/common/stamp.sh $@ $< flow/common/cts.tcl $(CTS_HOOKS) $(CTS_SHIFT) flow/common/repair.tcl \
+	@flow/common/stamp.sh $@ $< flow/common/cts.tcl flow/common/mirror.tcl $(CTS_HOOKS) $(CTS_SHIFT) flow/common/repair.tcl \
 	  flow/common/report.tcl $(LOAD_TCL) $(SDC_FILES) \
 	  -- $(SIGNAL_LAYERS) $(DONT_USE_CELLS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) \
 	  $(CTS_BUFFER_DISTANCE) $(THREADS)

@@ -318,6 +318,59 @@ foreach net [$block getNets] {
   }
 }
 puts "cts_tree trunk_register_buffers $trunk_loads"
+
+# ============================================================================
+# SRAM clock pins
+# ============================================================================
+
+# An SRAM clock pin's gate is 0.2 um2, and a tree net's Metal2 and Metal3
+# reach it ahead of the larger gates on the net. On the clean run of
+# commit 58a020a one leaf net of 1,622 um fed the clock pins of the loop
+# state SRAM and of a score SRAM 540 um apart, and the kit's antenna deck
+# without diode credit flagged both at ratios of 211 to 214 (limit 200),
+# while the bare macros carry no marker. An SRAM whose clock net reaches
+# further than 150 um from its pins gets a buffer of its own beside them.
+set sram_clock_buffers 0
+foreach sram [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} {
+    continue
+  }
+  set pins_by_net [dict create]
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && [$net getSigType] eq "CLOCK"} {
+      dict lappend pins_by_net [$net getName] $iterm
+    }
+  }
+  dict for {net_name iterms} $pins_by_net {
+    set net [$block findNet $net_name]
+    lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+    set reach 0
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $sram} {
+        lassign [$other getAvgXY] found x y
+        set reach [expr {max($reach, abs($x - $pin_x) + abs($y - $pin_y))}]
+      }
+    }
+    if {$reach <= 150000} {
+      continue
+    }
+    set name [regsub -all {[^A-Za-z0-9]+} [$sram getName] _]_clock_$sram_clock_buffers
+    set buffer [odb::dbInst_create $block $leaf_buffer $name]
+    set buffer_net [odb::dbNet_create $block ${name}_net]
+    $buffer_net setSigType CLOCK
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffer_net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    incr sram_clock_buffers
+  }
+}
+puts "cts_tree sram_clock_buffers $sram_clock_buffers"
 global_connect
 estimate_parasitics -placement
 

@@ -5,6 +5,7 @@
 
 source flow/common/load.tcl
 source flow/common/report.tcl
+source flow/common/mirror.tcl
 
 read_db $build/place.odb
 set_rc
@@ -119,7 +120,7 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
-optimize_mirroring
+mirror_cells cts
 check_placement -verbose
 
 set_case_analysis 0 [get_ports scan_en]

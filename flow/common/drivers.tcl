@@ -21,16 +21,40 @@
 # well, the tighter limit counting. OpenSTA keeps the tighter of two such
 # limits, so this one holds for the rest of the round, whose timing
 # repair then keeps to it too; the next round reads its SDC afresh.
+#
+# Loads are read against buffer_load_fraction of each pin's limit, since
+# the last pass routes every net again after its own repair: on the clean
+# run of commit 58a020a an sg13g2_inv_1 that no pass had listed drove
+# 301.8 fF in sign-off, against 300.
 set ::buffer_slew_limit 2.25
+set ::buffer_load_fraction 0.9
+set ::buffer_report_count 4000
 
 proc buffer_weak_drivers {stage master_name} {
   set_max_transition $::buffer_slew_limit [current_design]
   utl::teeStringBegin
-  report_check_types -max_slew -max_capacitance -violators
+  report_check_types -max_slew -max_capacitance -max_count $::buffer_report_count -digits 4
   set text [utl::teeStringEnd]
   set drivers {}
+  set section ""
+  set loads_listed 0
+  set last_load_listed 0
   foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line match name]} {
+    if {$line in {"max slew" "max capacitance"}} {
+      set section $line
+      continue
+    }
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S+ \((MET|VIOLATED)\)} $line match name limit value state]} {
+      continue
+    }
+    if {$section eq "max capacitance"} {
+      incr loads_listed
+      set over [expr {$value > $::buffer_load_fraction * $limit}]
+      set last_load_listed $over
+    } else {
+      set over [expr {$state eq "VIOLATED"}]
+    }
+    if {!$over} {
       continue
     }
     set pin [get_pins -quiet $name]
@@ -49,6 +73,10 @@ proc buffer_weak_drivers {stage master_name} {
         lappend drivers [get_full_name $driver]
       }
     }
+  }
+
+  if {$loads_listed == $::buffer_report_count && $last_load_listed} {
+    error "$stage: more than $::buffer_report_count pins near their load limit"
   }
 
   set block [ord::get_db_block]

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/common/load.tcl
+source flow/common/mirror.tcl
 
 read_db $build/stitched.odb
 set_rc
@@ -27,7 +28,7 @@ if {$::env(BUFFER_PORTS)} {
   buffer_ports
 }
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -38,7 +39,7 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 detailed_placement
-optimize_mirroring
+mirror_cells place
 check_placement -verbose
 
 set_case_analysis 0 [get_ports scan_en]
