@@ -72,7 +72,8 @@
       "+test=mbist_fault +stuck_table_bit=30 +stuck_table_value=0 +stuck_table_addr=3ff",
       "+test=mbist_fault +coupling_table_bit=5",
       "+test=scan",
-      "+test=correlator"
+      "+test=correlator",
+      "+test=requests"
     ]
   },
   "spec": "doc/plan.rst",

@@ -592,7 +592,8 @@ module nanyuki_tb;
       "mbist_fault": limit_us = 800.0;
       "scan":        limit_us = 4000.0;
       "correlator":  limit_us = 3000.0;
-      default:       limit_us = 100.0;
+      "requests":    limit_us = 20000.0;
+      default:       limit_us = is_request_case(test) ? 4000.0 : 100.0;
     endcase
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: the run did not end within %0.0f us", limit_us));
@@ -2026,6 +2027,558 @@ module nanyuki_tb;
   endtask
 
   // ==========================================================================
+  // Test: requests
+  // ==========================================================================
+
+  localparam int REQUEST_PERIOD = 4096;
+  localparam int EPOCH_CYCLES   = 4 * REQUEST_PERIOD;
+  localparam int RUN_LAST       = 7188;
+  localparam int RUN_DONE       = RUN_LAST + 40;
+
+  string request_cases [$];
+
+  initial begin
+    request_cases = '{"readonly_write", "commit_twice", "mbist_twice", "reset_crossing",
+                      "start_replace", "channel_restart", "engine_stop",
+                      "result_clear_early", "result_clear_late", "result_clear_after",
+                      "commit_snapshot", "epoch_edge", "epoch_period", "score_swap"};
+  end
+
+  // Time and number of the core edge that launched the last epoch strobe
+  realtime core_edge_ns;
+  realtime epoch_edge_ns;
+  longint  epoch_edge;
+
+  always @(posedge clk_core)
+    core_edge_ns = $realtime;
+
+  always @(posedge epoch) begin
+    epoch_edge_ns = core_edge_ns;
+    epoch_edge    = u_monitor.cycle;
+  end
+
+  task automatic wait_edge(input longint number);
+    while (u_monitor.cycle < number)
+      @(negedge clk_core);
+  endtask
+
+  // A completed command toggles the request at its last rising SCLK edge.
+  // The synchronizer takes the toggle at the next core edge and the command
+  // is valid from the edge after, so the command reaches the register file
+  // in the core cycle that begins two edges after that SCLK edge. The SCLK
+  // edge is placed half a period into its core cycle, clear of both core
+  // edges.
+  task automatic command_at(input longint number, input int complete_edge);
+    realtime complete_ns;
+    realtime start_ns;
+    complete_ns = epoch_edge_ns + (real'(number - epoch_edge) - 1.5) * period_ns;
+    start_ns    = complete_ns - spi_lead_ns - real'(complete_edge - 1) * 2.0 * spi_half_ns;
+    if (start_ns <= $realtime)
+      fail($sformatf("bench: command aimed at core cycle %0d, too late to start its frame", number));
+    wait_until(start_ns);
+  endtask
+
+  task automatic write_at(input longint number, input logic [15:0] addr, input logic [31:0] data);
+    command_at(number, 56);
+    reg_write(addr, data);
+  endtask
+
+  task automatic read_at(input longint number, input logic [15:0] addr, output logic [31:0] data);
+    command_at(number, 24);
+    reg_read(addr, data);
+  endtask
+
+  // For an epoch that may begin before the frame that precedes it ends
+  task automatic wait_epoch_edge(input longint expected, input string what);
+    wait_edge(expected + 1);
+    expect_true($sformatf("%s: epoch at cycle %0d, expected at %0d", what, u_monitor.epoch_rise, expected),
+                u_monitor.epoch_rise == expected);
+  endtask
+
+  // Engine on, epoch timer on, and the first epoch
+  task automatic start_runs();
+    reg_write(REG_EPOCH_PERIOD, REQUEST_PERIOD);
+    reg_write(REG_ENG_CTRL, 32'h1);
+    reg_write(REG_EPOCH_CTRL, 32'h1);
+    wait_epoch(EPOCH_CYCLES + 200);
+  endtask
+
+  function automatic logic [31:0] eng_status(input int sweeps, input bit held, input bit bank, input bit busy);
+    return {16'h0, 8'(sweeps), 5'h0, held, bank, busy};
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Registers
+  // --------------------------------------------------------------------------
+
+  task automatic case_readonly_write();
+    logic [15:0] read_only [$];
+    logic [31:0] data;
+    longint      index_before;
+    longint      index_after;
+
+    reset_chip(8);
+    note("writes to every read-only register");
+    read_only = '{REG_ID, REG_STATUS, REG_SAMPLE_COUNT, REG_ENG_STATUS, REG_RESULT_BIN, REG_RESULT_SCORE,
+                  REG_RESULT_CYC0, REG_RESULT_CYC1, REG_RESULT_CYC2, REG_SWEEP_CYCLES, REG_ENG_CYCLES,
+                  REG_MBIST_STATUS, REG_MBIST_CYCLES};
+    for (int c = 0; c < CHANNELS; c++)
+      read_only.push_back(SNAPSHOT_BASE + 16'(c));
+    for (int r = 0; r < read_only.size(); r++) begin
+      reg_write(read_only[r], 32'hFFFF_FFFF);
+      reg_write(read_only[r], 32'h5A5A_A5A5);
+    end
+    check_reset_values("after writes to read-only registers");
+
+    index_before = sample_now();
+    reg_read(REG_SAMPLE_COUNT, data);
+    index_after = sample_now();
+    expect_true($sformatf("SAMPLE_COUNT %0d outside %0d..%0d after writes to it", data, index_before, index_after),
+                longint'(data) >= index_before + 20 && longint'(data) < index_after);
+  endtask
+
+  task automatic case_commit_twice();
+    reset_chip(8);
+    note("ENG_COMMIT while a commit is pending");
+    reg_write(REG_COEF_BASE, 32'h0123_4567);
+    reg_write(REG_ENG_COMMIT, 32'h1);
+    reg_write(REG_ENG_COMMIT, 32'h1);
+    reg_expect(REG_STATUS, 32'h4, "STATUS after a second ENG_COMMIT");
+    reg_expect(REG_STICKY, 32'h0, "STICKY after a second ENG_COMMIT");
+    start_runs();
+    cycles(40);
+    reg_expect(REG_STATUS, 32'h1, "STATUS after the snapshot of two commits");
+    wait_edge(epoch_edge + RUN_DONE);
+    reg_expect(REG_STATUS, 32'h0, "STATUS after the run");
+    wait_epoch(EPOCH_CYCLES + 200);
+    cycles(40);
+    reg_expect(REG_STATUS, 32'h1, "STATUS after the next snapshot");
+    reg_expect(REG_STICKY, 32'h0, "STICKY at the end");
+  endtask
+
+  // Each run after reset holds no map. A write of 1 to IRQ_STATUS bit 0
+  // lands in the given cycle of the first run, and the run after shows
+  // whether the map was held (OVERRUN) or released (published again).
+  task automatic result_clear_case(input int cycle);
+    bit          cleared;
+    logic [31:0] status;
+
+    cleared = cycle > RUN_LAST + 1;
+    reset_chip(8);
+    note($sformatf("write of 1 to IRQ_STATUS bit 0 in cycle %0d of a run whose map is not held", cycle));
+    start_runs();
+    write_at(epoch_edge + cycle, REG_IRQ_STATUS, 32'h1);
+    wait_edge(epoch_edge + RUN_DONE);
+    reg_expect(REG_IRQ_STATUS, cleared ? 32'h0 : 32'h1, $sformatf("IRQ_STATUS after a clear in cycle %0d", cycle));
+    reg_expect(REG_ENG_STATUS, eng_status(1, !cleared, 1'b0, 1'b0), $sformatf("ENG_STATUS after a clear in cycle %0d", cycle));
+
+    wait_epoch(EPOCH_CYCLES + 200);
+    wait_edge(epoch_edge + RUN_DONE);
+    reg_expect(REG_IRQ_STATUS, cleared ? 32'h1 : 32'h3, $sformatf("IRQ_STATUS after the next run, clear in cycle %0d", cycle));
+    reg_expect(REG_ENG_STATUS, cleared ? eng_status(2, 1'b1, 1'b1, 1'b0) : eng_status(1, 1'b1, 1'b0, 1'b0),
+               $sformatf("ENG_STATUS after the next run, clear in cycle %0d", cycle));
+
+    reg_read(REG_IRQ_STATUS, status);
+    reg_write(REG_IRQ_STATUS, status);
+    reg_read(REG_ENG_STATUS, status);
+    expect_true($sformatf("ENG_STATUS 0x%08h: map still held after RESULT was read and cleared", status), !status[2]);
+  endtask
+
+  task automatic case_result_clear_early();
+    result_clear_case(RUN_LAST - 1);
+  endtask
+
+  task automatic case_result_clear_late();
+    result_clear_case(RUN_LAST + 1);
+  endtask
+
+  task automatic case_result_clear_after();
+    result_clear_case(RUN_LAST + 2);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Engine and epoch timer
+  // --------------------------------------------------------------------------
+
+  // Run 1 publishes and run 2 meets the held map, each with ENG_CTRL
+  // cleared halfway, and the epoch after starts no run
+  task automatic case_engine_stop();
+    reset_chip(8);
+    note("ENG_CTRL cleared during a run that publishes");
+    start_runs();
+    wait_edge(epoch_edge + 3000);
+    reg_write(REG_ENG_CTRL, 32'h0);
+    reg_expect(REG_STATUS, 32'h1, "STATUS after ENG_CTRL cleared during a run");
+    wait_edge(epoch_edge + RUN_DONE);
+    reg_expect(REG_IRQ_STATUS, 32'h1, "IRQ_STATUS after a run with ENG_CTRL cleared");
+    reg_expect(REG_ENG_STATUS, eng_status(1, 1'b1, 1'b0, 1'b0), "ENG_STATUS after a run with ENG_CTRL cleared");
+
+    note("ENG_CTRL cleared during a run that meets the held map");
+    reg_write(REG_ENG_CTRL, 32'h1);
+    wait_epoch(EPOCH_CYCLES + 200);
+    wait_edge(epoch_edge + 3000);
+    reg_write(REG_ENG_CTRL, 32'h0);
+    reg_expect(REG_STATUS, 32'h1, "STATUS after ENG_CTRL cleared during a held run");
+    wait_edge(epoch_edge + RUN_DONE);
+    reg_expect(REG_IRQ_STATUS, 32'h3, "IRQ_STATUS after a held run with ENG_CTRL cleared");
+    reg_expect(REG_ENG_STATUS, eng_status(1, 1'b1, 1'b0, 1'b0), "ENG_STATUS after a held run with ENG_CTRL cleared");
+
+    note("epoch with ENG_CTRL clear");
+    reg_write(REG_IRQ_STATUS, 32'h3);
+    wait_epoch(EPOCH_CYCLES + 200);
+    cycles(40);
+    reg_expect(REG_STATUS, 32'h0, "STATUS after an epoch with ENG_CTRL clear");
+    wait_edge(epoch_edge + RUN_DONE);
+    reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after an epoch with ENG_CTRL clear");
+    reg_expect(REG_ENG_STATUS, eng_status(1, 1'b0, 1'b0, 1'b0), "ENG_STATUS after an epoch with ENG_CTRL clear");
+    reg_expect(REG_STICKY, 32'h0, "STICKY at the end");
+  endtask
+
+  // The commit pulse follows its write by one cycle, so a write one cycle
+  // before an epoch commits in the start cycle of its run, and one two
+  // cycles before commits just ahead
+  task automatic case_commit_snapshot();
+    longint next;
+
+    reset_chip(8);
+    start_runs();
+
+    note("commit in the cycle before a snapshot");
+    next = epoch_edge + EPOCH_CYCLES;
+    write_at(next - 2, REG_ENG_COMMIT, 32'h1);
+    wait_epoch_edge(next, "commit in the cycle before the snapshot");
+    cycles(40);
+    reg_expect(REG_STATUS, 32'h1, "STATUS after a commit in the cycle before the snapshot");
+
+    note("commit in the cycle of a snapshot");
+    next = epoch_edge + EPOCH_CYCLES;
+    write_at(next - 1, REG_ENG_COMMIT, 32'h1);
+    wait_epoch_edge(next, "commit in the cycle of the snapshot");
+    cycles(40);
+    reg_expect(REG_STATUS, 32'h5, "STATUS after a commit in the cycle of the snapshot");
+    reg_write(REG_COEF_BASE, 32'h0123_4567);
+    reg_expect(REG_STICKY, 32'h2, "STICKY.COEF_REFUSED with the commit still pending");
+    reg_write(REG_STICKY, 32'h2);
+    wait_epoch(EPOCH_CYCLES + 200);
+    cycles(40);
+    reg_expect(REG_STATUS, 32'h1, "STATUS after the next snapshot");
+  endtask
+
+  // The epoch timer takes its enable in the cycle of the sample that ends
+  // the period, one cycle before epoch_tick, and the engine takes its enable
+  // with epoch_tick, the cycle that the epoch strobe's edge begins
+  task automatic case_epoch_edge();
+    longint next;
+    int     count;
+
+    reset_chip(8);
+    note("ENG_CTRL set in the cycle of an epoch");
+    reg_write(REG_EPOCH_PERIOD, REQUEST_PERIOD);
+    reg_write(REG_EPOCH_CTRL, 32'h1);
+    wait_epoch(EPOCH_CYCLES + 200);
+    next = epoch_edge + EPOCH_CYCLES;
+    write_at(next, REG_ENG_CTRL, 32'h1);
+    wait_epoch_edge(next, "ENG_CTRL set in the cycle of the epoch");
+    cycles(40);
+    reg_expect(REG_STATUS, 32'h0, "STATUS after ENG_CTRL set in the cycle of the epoch");
+    wait_epoch(EPOCH_CYCLES + 200);
+    cycles(40);
+    reg_expect(REG_STATUS, 32'h1, "STATUS at the next epoch");
+
+    note("ENG_CTRL cleared in the cycle of an epoch");
+    wait_edge(epoch_edge + RUN_DONE);
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    next = epoch_edge + EPOCH_CYCLES;
+    write_at(next, REG_ENG_CTRL, 32'h0);
+    wait_epoch_edge(next, "ENG_CTRL cleared in the cycle of the epoch");
+    cycles(40);
+    reg_expect(REG_STATUS, 32'h1, "STATUS after ENG_CTRL cleared in the cycle of the epoch");
+    wait_epoch(EPOCH_CYCLES + 200);
+    cycles(40);
+    reg_expect(REG_STATUS, 32'h0, "STATUS at the next epoch");
+    reg_expect(REG_ENG_STATUS, eng_status(2, 1'b1, 1'b1, 1'b0), "ENG_STATUS after two runs");
+
+    note("EPOCH_CTRL cleared in the cycle of an epoch");
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    reg_write(REG_ENG_CTRL, 32'h1);
+    next = epoch_edge + EPOCH_CYCLES;
+    write_at(next - 1, REG_EPOCH_CTRL, 32'h0);
+    wait_epoch_edge(next, "EPOCH_CTRL cleared in the cycle of the epoch");
+    cycles(40);
+    reg_expect(REG_STATUS, 32'h1, "STATUS after EPOCH_CTRL cleared in the cycle of the epoch");
+    count = u_monitor.epoch_count;
+    wait_edge(next + 2 * EPOCH_CYCLES);
+    expect_true("epoch after EPOCH_CTRL was cleared", u_monitor.epoch_count == count);
+
+    note("EPOCH_CTRL cleared one cycle before the cycle of an epoch");
+    reg_write(REG_EPOCH_CTRL, 32'h1);
+    wait_epoch(EPOCH_CYCLES + 200);
+    next  = epoch_edge + EPOCH_CYCLES;
+    count = u_monitor.epoch_count;
+    write_at(next - 2, REG_EPOCH_CTRL, 32'h0);
+    wait_edge(next + EPOCH_CYCLES);
+    expect_true("epoch after EPOCH_CTRL was cleared one cycle before it", u_monitor.epoch_count == count);
+    reg_expect(REG_STICKY, 32'h0, "STICKY at the end");
+  endtask
+
+  // A write lands in the third cycle of a sample, after that sample's count
+  // and before the next
+  task automatic period_write(input int count, input int period, input longint expected, input string what);
+    write_at(epoch_edge + 4 * count + 1, REG_EPOCH_PERIOD, period);
+    wait_epoch_edge(expected, what);
+  endtask
+
+  task automatic case_epoch_period();
+    longint last;
+
+    reset_chip(8);
+    reg_write(REG_EPOCH_PERIOD, REQUEST_PERIOD);
+    reg_write(REG_EPOCH_CTRL, 32'h1);
+    wait_epoch(EPOCH_CYCLES + 200);
+
+    note("EPOCH_PERIOD raised above the count");
+    last = epoch_edge;
+    period_write(100, 3000, last + 4 * 3000, "period 3000 written at count 100");
+    wait_epoch_edge(last + 8 * 3000, "period 3000, the epoch after");
+
+    note("EPOCH_PERIOD written below the count");
+    last = epoch_edge;
+    period_write(1000, 600, last + 4 * 1001, "period 600 written at count 1000");
+    wait_epoch_edge(last + 4 * 1001 + 4 * 600, "period 600, the epoch after");
+
+    note("EPOCH_PERIOD written equal to the count plus one");
+    last = epoch_edge;
+    period_write(500, 501, last + 4 * 501, "period 501 written at count 500");
+    reg_expect(REG_EPOCH_PERIOD, 32'd501, "EPOCH_PERIOD below 4096");
+    reg_expect(REG_STICKY, 32'h0, "STICKY at the end");
+    reg_write(REG_EPOCH_CTRL, 32'h0);
+  endtask
+
+  // Scores with zero coefficients depend only on the offsets, the same in
+  // every bin, so offsets that differ give maps that differ
+  logic [15:0] swap_offsets [2][CHANNELS];
+
+  initial begin
+    swap_offsets[0] = '{default: 16'h0000};
+    swap_offsets[1] = '{16'h0000, 16'h4000, 16'h0000, 16'hC000, 16'h0000, 16'h8000, 16'h0000, 16'h2000};
+  end
+
+  task automatic swap_score(input int set, output logic [31:0] score);
+    model_offsets = swap_offsets[set];
+    model_ref     = 0;
+    model_coef    = '{default: 32'h0};
+    run_engine_model();
+    score = 32'(model_scores[5]);
+  endtask
+
+  task automatic swap_run(input int old_set, input int new_set, input int cycle);
+    logic [31:0] old_score;
+    logic [31:0] new_score;
+    logic [31:0] data;
+
+    swap_score(old_set, old_score);
+    swap_score(new_set, new_score);
+    for (int c = 0; c < CHANNELS; c++)
+      loop_write(c, swap_offsets[new_set][c], 32'h0);
+    reg_read(REG_IRQ_STATUS, data);
+    reg_write(REG_IRQ_STATUS, data);
+    wait_epoch(EPOCH_CYCLES + 200);
+    read_at(epoch_edge + cycle, WIN_SCORE + 16'd5, data);
+    expect_word($sformatf("score 5 read in cycle %0d of a run that publishes", cycle), data,
+                (cycle < RUN_LAST) ? old_score : new_score);
+    wait_edge(epoch_edge + RUN_DONE);
+    reg_expect(WIN_SCORE + 16'd5, new_score, "score 5 after the run");
+  endtask
+
+  task automatic case_score_swap();
+    logic [31:0] score;
+
+    reset_chip(8);
+    note("first map");
+    start_runs();
+    wait_edge(epoch_edge + RUN_DONE);
+    swap_score(0, score);
+    reg_expect(WIN_SCORE + 16'd5, score, "score 5 of the first map");
+
+    // The window request reaches the engine one cycle after the command
+    note("score read that reaches the engine in the last cycle of a run");
+    swap_run(0, 1, RUN_LAST - 1);
+    note("score read that reaches the engine in the cycle of publication");
+    swap_run(1, 0, RUN_LAST);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Channel control
+  // --------------------------------------------------------------------------
+
+  task automatic case_start_replace();
+    longint now;
+
+    reset_chip(8);
+    note("second CH_START with a later start sample");
+    now = sample_now();
+    reg_write(REG_CH_START, {16'h0001, 16'(now + 300)});
+    reg_write(REG_CH_START, {16'h0002, 16'(now + 600)});
+    wait_sample(now + 320);
+    reg_expect(REG_CH_ENABLE, 32'h0, "CH_ENABLE at the first start sample");
+    reg_expect(REG_STATUS, 32'h8, "STATUS.start armed at the first start sample");
+    wait_sample(now + 620);
+    reg_expect(REG_CH_ENABLE, 32'h2, "CH_ENABLE at the second start sample");
+    reg_expect(REG_STATUS, 32'h0, "STATUS after the second start");
+    reg_write(REG_CH_ENABLE, 32'h0);
+
+    note("second CH_START with an earlier start sample");
+    now = sample_now();
+    reg_write(REG_CH_START, {16'h0004, 16'(now + 600)});
+    reg_write(REG_CH_START, {16'h0008, 16'(now + 300)});
+    wait_sample(now + 320);
+    reg_expect(REG_CH_ENABLE, 32'h8, "CH_ENABLE at the second start sample");
+    wait_sample(now + 620);
+    reg_expect(REG_CH_ENABLE, 32'h8, "CH_ENABLE at the first start sample");
+    reg_expect(REG_STATUS, 32'h0, "STATUS after both start samples");
+    reg_write(REG_CH_ENABLE, 32'h0);
+  endtask
+
+  // Channels 0 and 2 follow satellites. Both are set again in CH_ENABLE
+  // while they run, and channel 2 is then restarted by CH_START, so its
+  // dumps follow the second start and channel 0's the first.
+  task automatic case_channel_restart();
+    longint first;
+    longint restart;
+    longint last_end;
+
+    reset_chip(8);
+    reg_write(REG_LOOP_CTRL, 32'h0000_0084);
+    for (int c = 0; c <= 2; c += 2) begin
+      reg_write(REG_CHANNEL_BASE + 16'(4*c), dump_code_rate[c]);
+      reg_write(REG_CHANNEL_BASE + 16'(4*c + 1), dump_carrier_rate[c]);
+      reg_write(REG_CHANNEL_BASE + 16'(4*c + 2), {24'h0, dump_taps[c]});
+      loop_write(c, dump_offset[c], 32'h0);
+      u_source.set_code_rate(c, dump_code_rate[c]);
+    end
+    start_channels('h5, 200, first);
+
+    note("CH_ENABLE set of running channels");
+    wait_sample(first + 600);
+    reg_write(REG_CH_ENABLE, 32'h5);
+    reg_expect(REG_CH_ENABLE, 32'h5, "CH_ENABLE after a set of running channels");
+
+    note("CH_START mask that holds a running channel");
+    start_channels('h4, 200, restart);
+    wait_sample(restart + DUMP_EPOCHS * 4096 + 16);
+    model_channel(0, first);
+    model_channel(2, restart);
+    last_end = (model_dump_end[0][DUMP_EPOCHS-1] > model_dump_end[2][DUMP_EPOCHS-1]) ?
+               model_dump_end[0][DUMP_EPOCHS-1] : model_dump_end[2][DUMP_EPOCHS-1];
+    expect_true($sformatf("bench: last modelled epoch ends at sample %0d, after the wait", last_end),
+                last_end + 4 < sample_now());
+    for (int e = 0; e < DUMP_EPOCHS; e++) begin
+      check_record(0, e);
+      check_record(2, e);
+    end
+    reg_write(REG_CH_ENABLE, 32'h0);
+    u_source.stop_channel(0);
+    u_source.stop_channel(2);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Memory BIST and core reset
+  // --------------------------------------------------------------------------
+
+  task automatic case_mbist_twice();
+    logic [31:0] data;
+    logic [31:0] mbist_cycles;
+    longint      started;
+    longint      again;
+    longint      ended;
+    int          pad_cycles;
+
+    reset_chip(8);
+    note("MBIST start while a test runs");
+    mbist_start(started);
+    cycles(200);
+    mbist_start(again);
+    reg_expect(REG_STICKY, 32'h8, "STICKY.MBIST_REFUSED after a start during a test");
+    reg_read(REG_MBIST_STATUS, data);
+    expect_word("MBIST_STATUS after a start during a test", data & 32'h3, 32'h1);
+    wait_bist(16000, ended);
+    pad_cycles = cycles_between(started, ended);
+    expect_true("bist_pass low after a run with a refused start", bist_pass && !bist_fail);
+    reg_expect(REG_MBIST_STATUS, 32'h0000_0006, "MBIST_STATUS after a run with a refused start");
+    reg_read(REG_MBIST_CYCLES, mbist_cycles);
+    expect_true($sformatf("MBIST run %0d cycles at the pads from the first start, MBIST_CYCLES %0d", pad_cycles, mbist_cycles),
+                mbist_cycles > 0 && mbist_cycles <= 15000 &&
+                pad_cycles >= int'(mbist_cycles) - 4 && pad_cycles <= int'(mbist_cycles) + 24);
+  endtask
+
+  // The reset rises from 0 to 3.5 core periods after the SCLK edge that
+  // completes a write, so it meets the command before, during and after
+  // its crossing
+  task automatic case_reset_crossing();
+    for (int k = 0; k < 8; k++) begin
+      reset_chip(8);
+      reg_write(REG_IRQ_ENABLE, 32'h5);
+      reg_write(REG_LOOP_CTRL, LOOP_GAINS);
+      fork
+        reg_write(REG_EPOCH_PERIOD, 32'h0000_1234);
+        begin
+          repeat (56) @(posedge spi_sclk);
+          #(period_ns * (0.5 * k) + 0.3);
+          rst_n = 1'b0;
+          cycles(3);
+          #(period_ns * 0.3);
+          rst_n = 1'b1;
+        end
+      join
+      cycles(4);
+      reg_expect(REG_EPOCH_PERIOD, 32'd25575, $sformatf("EPOCH_PERIOD after a reset %0d half cycles into the crossing", k));
+      reg_expect(REG_IRQ_ENABLE, 32'h0, $sformatf("IRQ_ENABLE after a reset %0d half cycles into the crossing", k));
+      reg_expect(REG_LOOP_CTRL, 32'h184, $sformatf("LOOP_CTRL after a reset %0d half cycles into the crossing", k));
+    end
+    check_reset_values("after resets across a command crossing");
+    reg_write(REG_EPOCH_PERIOD, 32'd5000);
+    reg_expect(REG_EPOCH_PERIOD, 32'd5000, "EPOCH_PERIOD written after the resets");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Cases by name
+  // --------------------------------------------------------------------------
+
+  function automatic bit is_request_case(input string name);
+    foreach (request_cases[k])
+      if (request_cases[k] == name)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic run_request_case(input string name);
+    case (name)
+      "readonly_write":     case_readonly_write();
+      "commit_twice":       case_commit_twice();
+      "mbist_twice":        case_mbist_twice();
+      "reset_crossing":     case_reset_crossing();
+      "start_replace":      case_start_replace();
+      "channel_restart":    case_channel_restart();
+      "engine_stop":        case_engine_stop();
+      "result_clear_early": case_result_clear_early();
+      "result_clear_late":  case_result_clear_late();
+      "result_clear_after": case_result_clear_after();
+      "commit_snapshot":    case_commit_snapshot();
+      "epoch_edge":         case_epoch_edge();
+      "epoch_period":       case_epoch_period();
+      "score_swap":         case_score_swap();
+      default:              fail($sformatf("unknown test '%s'", name));
+    endcase
+  endtask
+
+  task automatic test_requests();
+    foreach (request_cases[k]) begin
+      note($sformatf("case %s", request_cases[k]));
+      run_request_case(request_cases[k]);
+    end
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -2042,7 +2595,8 @@ module nanyuki_tb;
       "mbist_fault": test_mbist_fault();
       "scan":        test_scan();
       "correlator":  test_correlator();
-      default:       fail($sformatf("unknown test '%s'", test));
+      "requests":    test_requests();
+      default:       run_request_case(test);
     endcase
     cycles(20);
     finish_run();
