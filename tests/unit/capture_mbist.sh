@@ -7,14 +7,15 @@
 set -e
 cd "$(dirname "$0")/../.."
 
-BUILD=build/unit_capture
+RTL=${RTL:-rtl}
+BUILD=${UNIT_BUILD:-build}/unit_capture
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p $BUILD
 
 # Sample capture and epoch timer
 verilator --binary --timing --assert -j 2 -Wno-TIMESCALEMOD \
   --top-module capture_tb -Mdir $BUILD/obj_capture \
-  rtl/nanyuki_pkg.sv rtl/sample_capture.sv rtl/epoch_timer.sv \
+  $RTL/nanyuki_pkg.sv $RTL/sample_capture.sv $RTL/epoch_timer.sv \
   tests/unit/capture_tb.sv
 $BUILD/obj_capture/Vcapture_tb | tee $BUILD/capture_tb.log
 grep -q '^PASS' $BUILD/capture_tb.log
@@ -23,8 +24,8 @@ grep -q '^PASS' $BUILD/capture_tb.log
 verilator --binary --timing --assert -j 2 -DFUNCTIONAL \
   -Wno-TIMESCALEMOD -Wno-WIDTHTRUNC \
   --top-module mbist_tb -Mdir $BUILD/obj_mbist \
-  rtl/nanyuki_pkg.sv rtl/mbist_controller.sv rtl/mbist_port.sv \
-  rtl/sram_1p_1024x32.sv rtl/sram_2p_1024x32.sv rtl/sram_1p_512x64.sv rtl/sram_1p_256x64.sv \
+  $RTL/nanyuki_pkg.sv $RTL/mbist_controller.sv $RTL/mbist_port.sv \
+  $RTL/sram_1p_1024x32.sv $RTL/sram_2p_1024x32.sv $RTL/sram_1p_512x64.sv $RTL/sram_1p_256x64.sv \
   $SRAM/RM_IHPSG13_1P_1024x32_c2_bm_bist.v $SRAM/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
   $SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
   $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v $SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \

@@ -7,14 +7,16 @@
 set -e
 cd "$(dirname "$0")/../.."
 
-BUILD=build/unit_host
+RTL=${RTL:-rtl}
+HOST=${HOST_TB:-tests/unit/host}
+BUILD=${UNIT_BUILD:-build}/unit_host
 mkdir -p $BUILD
 
 verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-TIMESCALEMOD \
   --top-module host_tb -Mdir $BUILD/obj \
-  rtl/nanyuki_pkg.sv rtl/sync_2ff.sv rtl/clock_mux.sv rtl/clock_gate.sv \
-  rtl/spi_slave.sv rtl/register_file.sv \
-  tests/unit/host/sg13g2_mux2_2.sv tests/unit/host/sg13g2_slgcp_1.sv tests/unit/host/host_tb.sv \
+  $RTL/nanyuki_pkg.sv $RTL/sync_2ff.sv $RTL/clock_mux.sv $RTL/clock_gate.sv \
+  $RTL/spi_slave.sv $RTL/register_file.sv \
+  $HOST/sg13g2_mux2_2.sv $HOST/sg13g2_slgcp_1.sv $HOST/host_tb.sv \
   > $BUILD/build.log 2>&1
 
 $BUILD/obj/Vhost_tb | tee $BUILD/run.log
