@@ -124,7 +124,7 @@ The first rising edge of a frame follows the falling edge of ``spi_cs_n`` by at 
 4.3 Requests that meet
 ----------------------
 
-Wherever two requests can meet on one register, memory word or other resource, the outcome is fixed. The tables of this section give every such case, grouped by resource. Requests to different registers or memories are independent, and their order is free. The Test column names the run of the chip testbench (``+test=NAME``) that checks the outcome. An entry *unit* with a section number names a unit testbench as the design specification describes it in that section, and *none* means that no testbench checks the case.
+Wherever two requests can meet on one register, memory word or other resource, the outcome is fixed. The tables of this section give every such case, grouped by resource. Requests to different registers or memories are independent, and their order is free. The Test column names the run of the chip testbench (``+test=NAME``) that checks the outcome. The cases named for single requests also run one after another in the ``requests`` run. An entry *unit* with a section number names a unit testbench as the design specification describes it in that section, and *none* means that no testbench checks the case.
 
 4.3.1 SPI frames and the command crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -147,85 +147,85 @@ Window answer later than the read turnaround      unit 6.4.9          Cannot occ
 
 A register write takes effect at the end of the core cycle in which the command reaches the register file, so logic that uses the register in that cycle sees the old value. The pulses that a write sends to other units follow one cycle later (design specification section 6.4.5). The table lists the cases on one register.
 
-=============================================================================  ===========  ==========================================================================
-Case                                                                           Test         Outcome
-=============================================================================  ===========  ==========================================================================
-Hardware set and host clear of one bit in one cycle                            unit 6.4.9   The bit stays set. This holds for every bit of ``IRQ_STATUS`` and ``STICKY``.
-``IRQ_STATUS.RESULT`` cleared in the cycle that a result is published          unit 6.4.9   ``RESULT`` stays set, the new map stays held and no release is sent.
-``IRQ_STATUS`` bit 0 written in the last cycle of a run whose map is not held  none         The last cycle is cycle 7,188 (design specification section 6.3.2). The release reaches the engine one cycle after the new map is published and releases it. ``RESULT`` then reads 1 while ``ENG_STATUS`` bit 2 reads 0, so the next run publishes over this map and result without ``OVERRUN``. The host avoids the case by writing 1 to bit 0 only to clear a ``RESULT`` that it has read as 1.
-Release in the last cycle of a run whose map is held                           unit 6.3.10  That run drops its result and sets ``OVERRUN``, and the next run publishes.
-``LOOP_LATENCY`` write in the cycle of a latency report                        unit 6.4.9   The register is cleared and then takes the report.
-``COEF`` or ``ENG_REF`` write while a commit is pending                        ``engine``   Dropped, ``STICKY.COEF_REFUSED`` is set.
-``ENG_COMMIT`` while a commit is pending                                       none         The commit stays pending, and no status bit is set.
-``EPOCH_CTRL`` or ``ENG_CTRL`` write in the cycle of an epoch                  none         The epoch follows the value before the write.
-``ENG_CTRL`` cleared during a run                                              none         The run completes and publishes or drops its result as usual. Later epochs start no run.
-``EPOCH_PERIOD`` write while the timer runs                                    none         The new period applies from the next sample. If it is at most the current count plus one, the epoch comes at the next sample, and later epochs follow the new period. A period below 4,096 is not refused, and 0 or 1 gives an epoch at every sample.
-``LOOP_CTRL`` write while records are in the loop                              none         Each record takes the gains and the loop enable as they stand in its cycle 5 (design specification section 6.2.4).
-Two writes to one register in successive frames                                ``spi``      Carried out in order, and the later value stays.
-Write to a read-only register                                                  none         Ignored, with no status bit. The read-only registers are ``ID``, ``STATUS``, ``SAMPLE_COUNT``, ``ENG_STATUS``, ``RESULT_*``, ``SWEEP_CYCLES``, ``ENG_CYCLES``, ``MBIST_STATUS``, ``MBIST_CYCLES`` and ``SNAPSHOT``.
-Read of a write-only register                                                  ``spi``      Reads 0. The write-only registers are ``CH_START``, ``ENG_COMMIT``, ``MBIST_CTRL`` and the channel registers.
-Access to an address outside the map                                           ``spi``      Reads 0 and ignores writes, with no status bit. Register addresses below 0x0400 are decoded in full. The windows decode only their upper address bits, so 0x0C00 to 0x0FFF, 0x1A00 to 0x1BFF and 0x1E00 to 0xFFFF lie outside the map. Loop state words 8 to 255 (0x1C10 to 0x1DFF) also read 0 and ignore writes.
-=============================================================================  ===========  ==========================================================================
+=============================================================================  =================================  ==========================================================================
+Case                                                                           Test                               Outcome
+=============================================================================  =================================  ==========================================================================
+Hardware set and host clear of one bit in one cycle                            unit 6.4.9                         The bit stays set. This holds for every bit of ``IRQ_STATUS`` and ``STICKY``.
+``IRQ_STATUS.RESULT`` cleared in the cycle that a result is published          unit 6.4.9, ``result_clear_late``  ``RESULT`` stays set, the new map stays held and no release is sent.
+``IRQ_STATUS`` bit 0 written in the last cycle of a run whose map is not held  ``result_clear_last``              The last cycle is cycle 7,188 (design specification section 6.3.2). ``RESULT`` reads 0 in that cycle, so no release is sent, the new map stays held and ``RESULT`` stays set. A write of 1 to bit 0 releases a map only if ``RESULT`` read 1 in the cycle of the write. Release 2.1 sends the release here, and it reaches the engine one cycle after the new map is published and releases it. ``RESULT`` then reads 1 while ``ENG_STATUS`` bit 2 reads 0, and the next run publishes over this map and result without ``OVERRUN``. The case runs on the ECO's patched testbench only.
+Release in the last cycle of a run whose map is held                           unit 6.3.10                        That run drops its result and sets ``OVERRUN``, and the next run publishes.
+``LOOP_LATENCY`` write in the cycle of a latency report                        unit 6.4.9                         The register is cleared and then takes the report.
+``COEF`` or ``ENG_REF`` write while a commit is pending                        ``engine``                         Dropped, ``STICKY.COEF_REFUSED`` is set.
+``ENG_COMMIT`` while a commit is pending                                       ``commit_twice``                   The commit stays pending, and no status bit is set.
+``EPOCH_CTRL`` or ``ENG_CTRL`` write in the cycle of an epoch                  ``epoch_edge``                     The epoch follows the value before the write. For ``EPOCH_CTRL`` the cycle of the epoch is that of the sample that ends the period, and for ``ENG_CTRL`` it is the next, the start cycle of a run (design specification sections 6.3.2 and 6.5.4).
+``ENG_CTRL`` cleared during a run                                              ``engine_stop``                    The run completes and publishes or drops its result as usual. Later epochs start no run.
+``EPOCH_PERIOD`` write while the timer runs                                    ``epoch_period``                   The new period applies from the next sample. If it is at most the current count plus one, the epoch comes at the next sample, and later epochs follow the new period. A period below 4,096 is not refused, and 0 or 1 gives an epoch at every sample, which no test checks.
+``LOOP_CTRL`` write while records are in the loop                              none                               Each record takes the gains and the loop enable as they stand in its cycle 5 (design specification section 6.2.4).
+Two writes to one register in successive frames                                ``spi``                            Carried out in order, and the later value stays.
+Write to a read-only register                                                  ``readonly_write``                 Ignored, with no status bit. The read-only registers are ``ID``, ``STATUS``, ``SAMPLE_COUNT``, ``ENG_STATUS``, ``RESULT_*``, ``SWEEP_CYCLES``, ``ENG_CYCLES``, ``MBIST_STATUS``, ``MBIST_CYCLES`` and ``SNAPSHOT``.
+Read of a write-only register                                                  ``spi``                            Reads 0. The write-only registers are ``CH_START``, ``ENG_COMMIT``, ``MBIST_CTRL`` and the channel registers.
+Access to an address outside the map                                           ``spi``                            Reads 0 and ignores writes, with no status bit. Register addresses below 0x0400 are decoded in full. The windows decode only their upper address bits, so 0x0C00 to 0x0FFF, 0x1A00 to 0x1BFF and 0x1E00 to 0xFFFF lie outside the map. Loop state words 8 to 255 (0x1C10 to 0x1DFF) also read 0 and ignore writes.
+=============================================================================  =================================  ==========================================================================
 
 4.3.3 Memories and the datapath
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 On the dump and loop state macros the datapath wins and the host access waits within the read turnaround. The heading table and the active score bank are busy in every cycle of a run, so the host is refused there. The table lists the cases.
 
-================================================================  ===========  ==========================================================================
-Case                                                              Test         Outcome
-================================================================  ===========  ==========================================================================
-Host read of a dump window while records are written              unit 6.2.8   The record write wins. The read is issued in the first cycle without a write to that macro and returns the word as it stands then, at most 12 cycles after the request.
-Host reads of the two halves of one dump word                     none         Each half is a separate frame. A record written to the same ring slot between them gives halves of two records. A slot is written again 32 code epochs later in the master rings and 16 in the slave ring.
-Host write to a dump or score window                              ``spi``      Ignored and answered, not refused.
-Host read of the loop state while the loop runs                   ``loop``     The loop wins and the host read waits. A queued update of the word is written back first, so the read returns the newest state, at most 13 cycles after the request.
-Host write of the loop state while the loop updates that channel  ``loop``     The high-half write is held while a record of the channel is between the loop's input register and its write queue, while an update of the channel is queued, and while any record is in loop cycles 4 and 5. It then sets the word and the channel's current offset, which reaches the partition in the next cycle. Earlier updates of the channel are overwritten, and later records start from the written state. The write completes at most 16 cycles after the request.
-Host and loop write the loop state in one cycle                   ``loop``     Cannot occur. The hold keeps the host write out of every cycle in which the loop writes its queue or its offset port.
-Low-half writes to two words before a high-half write             unit 6.2.8   One staging register serves every word, so the high-half write takes the last low half written, whatever its word. With no low-half write since reset it takes 0.
-Host reads of the two halves of one loop state word               none         An update between the two frames gives halves of two states.
-Host access to the table while the engine runs                    ``engine``   Refused. Reads return 0, writes are dropped and ``STICKY.TABLE_REFUSED`` is set.
-Host access to the table in the cycle a run starts                unit 6.3.10  Served. A write reaches the table before the first read of the run.
-Host read of the score window across a bank swap                  none         Returns the word of the bank published in the cycle that the request reaches the engine. The banks never swap while the map is held.
-Epoch while the engine runs                                       unit 6.3.10  No snapshot for that epoch, ``STICKY.EPOCH_SKIPPED`` is set.
-Run ends while the host holds the published map                   ``engine``   The new map and result are not published, ``IRQ_STATUS.OVERRUN`` is set, and the next run writes the same bank again.
-Coefficient write at the snapshot of an epoch                     ``engine``   A ``COEF`` or ``ENG_REF`` write changes only the shadow set, which reaches the working set through a commit. Such a write is refused while a commit is pending, so the set loaded at a snapshot is always the committed one.
-Commit in the cycle of a snapshot                                 none         The commit stays pending and loads at the next snapshot.
-Offset update in the cycle of a snapshot                          unit 6.3.10  The snapshot takes the channel's offset from before the update. This holds for a loop update and for a host write of the loop state.
-================================================================  ===========  ==========================================================================
+================================================================  ===================  ==========================================================================
+Case                                                              Test                 Outcome
+================================================================  ===================  ==========================================================================
+Host read of a dump window while records are written              unit 6.2.8           The record write wins. The read is issued in the first cycle without a write to that macro and returns the word as it stands then, at most 12 cycles after the request.
+Host reads of the two halves of one dump word                     none                 Each half is a separate frame. A record written to the same ring slot between them gives halves of two records. A slot is written again 32 code epochs later in the master rings and 16 in the slave ring.
+Host write to a dump or score window                              ``spi``              Ignored and answered, not refused.
+Host read of the loop state while the loop runs                   ``loop``             The loop wins and the host read waits. A queued update of the word is written back first, so the read returns the newest state, at most 13 cycles after the request.
+Host write of the loop state while the loop updates that channel  ``loop``             The high-half write is held while a record of the channel is between the loop's input register and its write queue, while an update of the channel is queued, and while any record is in loop cycles 4 and 5. It then sets the word and the channel's current offset, which reaches the partition in the next cycle. Earlier updates of the channel are overwritten, and later records start from the written state. The write completes at most 16 cycles after the request.
+Host and loop write the loop state in one cycle                   ``loop``             Cannot occur. The hold keeps the host write out of every cycle in which the loop writes its queue or its offset port.
+Low-half writes to two words before a high-half write             unit 6.2.8           One staging register serves every word, so the high-half write takes the last low half written, whatever its word. With no low-half write since reset it takes 0.
+Host reads of the two halves of one loop state word               none                 An update between the two frames gives halves of two states.
+Host access to the table while the engine runs                    ``engine``           Refused. Reads return 0, writes are dropped and ``STICKY.TABLE_REFUSED`` is set.
+Host access to the table in the cycle a run starts                unit 6.3.10          Served. A write reaches the table before the first read of the run.
+Host read of the score window across a bank swap                  ``score_swap``       Returns the word of the bank published in the cycle that the request reaches the engine. The banks never swap while the map is held.
+Epoch while the engine runs                                       unit 6.3.10          No snapshot for that epoch, ``STICKY.EPOCH_SKIPPED`` is set.
+Run ends while the host holds the published map                   ``engine``           The new map and result are not published, ``IRQ_STATUS.OVERRUN`` is set, and the next run writes the same bank again.
+Coefficient write at the snapshot of an epoch                     ``engine``           A ``COEF`` or ``ENG_REF`` write changes only the shadow set, which reaches the working set through a commit. Such a write is refused while a commit is pending, so the set loaded at a snapshot is always the committed one.
+Commit in the cycle of a snapshot                                 ``commit_snapshot``  The commit stays pending and loads at the next snapshot.
+Offset update in the cycle of a snapshot                          unit 6.3.10          The snapshot takes the channel's offset from before the update. This holds for a loop update and for a host write of the loop state.
+================================================================  ===================  ==========================================================================
 
 4.3.4 Channel control
 ~~~~~~~~~~~~~~~~~~~~~
 
 A channel start takes effect at the next sample and a stop at once. The table lists the cases.
 
-========================================================================  ====  ==========================================================================
-Case                                                                      Test  Outcome
-========================================================================  ====  ==========================================================================
-Channel register write while the channel runs                             none  The write waits until the channel leaves its dump stage and is used from its next sample, one to four core cycles after the write.
-``CH_ENABLE`` set of a running channel                                    none  No effect, and the channel is not restarted.
-``CH_ENABLE`` clear in the cycle of a set or armed start of that channel  none  The clear wins. An armed start that fires in that cycle is used up.
-Two ``CH_START`` writes before the start sample                           none  The second replaces the first.
-``CH_START`` write in the cycle its earlier arm fires                     none  The earlier arm fires and the new one stays armed.
-``CH_START`` mask that holds running channels                             none  Those channels restart from code and carrier phase 0.
-Channel stopped while its record is in flight                             none  The record still reaches the dump rings and the slave loop, which updates the loop state as usual.
-========================================================================  ====  ==========================================================================
+========================================================================  ===================  ==========================================================================
+Case                                                                      Test                 Outcome
+========================================================================  ===================  ==========================================================================
+Channel register write while the channel runs                             none                 The write waits until the channel leaves its dump stage and is used from its next sample, one to four core cycles after the write.
+``CH_ENABLE`` set of a running channel                                    ``channel_restart``  No effect, and the channel is not restarted.
+``CH_ENABLE`` clear in the cycle of a set or armed start of that channel  none                 The clear wins. An armed start that fires in that cycle is used up.
+Two ``CH_START`` writes before the start sample                           ``start_replace``    The second replaces the first.
+``CH_START`` write in the cycle its earlier arm fires                     none                 The earlier arm fires and the new one stays armed.
+``CH_START`` mask that holds running channels                             ``channel_restart``  Those channels restart from code and carrier phase 0.
+Channel stopped while its record is in flight                             none                 The record still reaches the dump rings and the slave loop, which updates the loop state as usual.
+========================================================================  ===================  ==========================================================================
 
 4.3.5 Memory BIST
 ~~~~~~~~~~~~~~~~~
 
 The block covers the span from an accepted start until one cycle after the BIST enable falls (section 6.4). The table lists the cases.
 
-=============================================================================  =========  ==========================================================================
-Case                                                                           Test       Outcome
-=============================================================================  =========  ==========================================================================
-MBIST start while channels run or a start is armed                             ``mbist``  Refused, ``STICKY.MBIST_REFUSED`` is set.
-MBIST start with ``EPOCH_CTRL`` or ``ENG_CTRL`` set, or while the engine runs  ``mbist``  Refused, ``STICKY.MBIST_REFUSED`` is set.
-MBIST start while the slave loop holds a record or a queued update             none       Refused, ``STICKY.MBIST_REFUSED`` is set. A queued update drains in the first cycle without a loop read.
-MBIST start while a test runs                                                  none       Refused, ``STICKY.MBIST_REFUSED`` is set, and the test goes on.
-MBIST start while a host access is pending                                     none       Cannot occur. The start is itself a host command, and the command before it has been answered (section 4.3.1). A loop state write still in the write queue keeps the loop from idle, and the start is then refused.
-Memory window access or enable write during MBIST                              ``mbist``  Refused, ``STICKY.MBIST_BLOCKED`` is set. A read returns 0. The enable writes are a write of 1 to any ``CH_ENABLE`` bit, any ``CH_START`` write, and a write of 1 to ``EPOCH_CTRL`` or ``ENG_CTRL``, and each is dropped whole.
-Other register access during MBIST                                             ``mbist``  Served as usual.
-=============================================================================  =========  ==========================================================================
+=============================================================================  ===============  ==========================================================================
+Case                                                                           Test             Outcome
+=============================================================================  ===============  ==========================================================================
+MBIST start while channels run or a start is armed                             ``mbist``        Refused, ``STICKY.MBIST_REFUSED`` is set.
+MBIST start with ``EPOCH_CTRL`` or ``ENG_CTRL`` set, or while the engine runs  ``mbist``        Refused, ``STICKY.MBIST_REFUSED`` is set.
+MBIST start while the slave loop holds a record or a queued update             none             Refused, ``STICKY.MBIST_REFUSED`` is set. A queued update drains in the first cycle without a loop read.
+MBIST start while a test runs                                                  ``mbist_twice``  Refused, ``STICKY.MBIST_REFUSED`` is set, and the test goes on.
+MBIST start while a host access is pending                                     none             Cannot occur. The start is itself a host command, and the command before it has been answered (section 4.3.1). A loop state write still in the write queue keeps the loop from idle, and the start is then refused.
+Memory window access or enable write during MBIST                              ``mbist``        Refused, ``STICKY.MBIST_BLOCKED`` is set. A read returns 0. The enable writes are a write of 1 to any ``CH_ENABLE`` bit, any ``CH_START`` write, and a write of 1 to ``EPOCH_CTRL`` or ``ENG_CTRL``, and each is dropped whole.
+Other register access during MBIST                                             ``mbist``        Served as usual.
+=============================================================================  ===============  ==========================================================================
 
 4.3.6 Core reset
 ~~~~~~~~~~~~~~~~
@@ -237,9 +237,9 @@ Case                                                                   Test     
 =====================================================================  ==================  ==========================================================================
 SPI frame during a core reset or across its release                    ``reset``           Ignored to its end. A write is dropped and a read returns 0.
 SPI frame beginning in the first ``clk_core`` cycle after the release  ``spi``, ``reset``  Served.
-Core reset while a complete command crosses into ``clk_core``          none                The command is carried out if it reached the register file before the reset, and is lost otherwise. Either way the reset then sets every register to its reset value.
+Core reset while a complete command crosses into ``clk_core``          ``reset_crossing``  The command is carried out if it reached the register file before the reset, and is lost otherwise. Either way the reset then sets every register to its reset value.
 Core reset while a run publishes its result                            ``scan``            Nothing is published, and every register reads its reset value.
-Core reset during MBIST                                                none                The test stops at once and its results and pads clear. The macros keep a partial background.
+Core reset during MBIST                                                none                The test stops at once and its results and pads clear. The macros keep a partial background. The reset can drop a macro's BIST enable in the cycle after a BIST access, which the macro does not allow, and the table macro model of the testbench stops the ``mbist_reset`` case of the ECO's patched testbench at that point.
 =====================================================================  ==================  ==========================================================================
 
 5. Register map
@@ -338,7 +338,7 @@ When ``EPOCH_CTRL`` bit 0 is set, a measurement epoch occurs every ``EPOCH_PERIO
 
 The shadow coefficient set (``ENG_REF`` and ``COEF``) is written by the host and committed by ``ENG_COMMIT``. At the next epoch's snapshot a committed set becomes the working set, and ``STATUS.commit pending`` clears. The working set never changes during a sweep.
 
-Two score banks alternate. One holds the published map that the host reads through the score window, and the engine accumulates in the other. At the end of a sweep, if the host has released the published map, the new map and its result are published, the banks swap and ``IRQ_STATUS.RESULT`` is set. Clearing ``IRQ_STATUS.RESULT`` releases the map, and the host writes that bit only after reading it as 1 (section 4.3.2). If the host still holds the map, the new result is dropped, ``IRQ_STATUS.OVERRUN`` is set and the next sweep reuses the same bank. After reset no map is held.
+Two score banks alternate. One holds the published map that the host reads through the score window, and the engine accumulates in the other. At the end of a sweep, if the host has released the published map, the new map and its result are published, the banks swap and ``IRQ_STATUS.RESULT`` is set. A write of 1 to ``IRQ_STATUS.RESULT`` releases the map if ``RESULT`` reads 1 in the cycle of the write (section 4.3.2). If the host still holds the map, the new result is dropped, ``IRQ_STATUS.OVERRUN`` is set and the next sweep reuses the same bank. After reset no map is held.
 
 6.4 Memory BIST
 ---------------
@@ -369,4 +369,4 @@ The test leaves its last background in every macro, so the host reloads the head
 
 The outcomes of section 4.3 were read from the RTL of ``spi_slave``, ``register_file``, ``dump_store``, ``slave_loop``, ``ambiguity_engine``, ``mbist_controller``, ``epoch_timer``, ``sample_capture``, ``reset_sync``, ``sync_2ff`` and ``nanyuki_chip``, and from the configuration path of ``nanyuki_correlator``. The rest of ``nanyuki_correlator``, ``mbist_port``, ``ambiguity_engine_product``, ``ambiguity_engine_weight``, and the SRAM, clock and pad wrappers were not read for it.
 
-The Test column comes from reading the chip testbench runs ``workload``, ``engine``, ``spi``, ``reset``, ``loop``, ``correlator``, ``mbist``, ``mbist_fault`` and ``scan`` and the testbench's pad monitor. The front-end source model and the bench's own engine and channel models were not read. The unit entries rest on the design specification's description of each unit testbench. The host and engine unit testbenches were checked against it by search only, and the slave loop unit testbench was not read. None of these runs was repeated for this section.
+The Test column comes from reading the chip testbench runs ``workload``, ``engine``, ``spi``, ``reset``, ``loop``, ``correlator``, ``mbist``, ``mbist_fault`` and ``scan`` and the testbench's pad monitor. The cases of the ``requests`` run were written from this section and the design specification, and each passes on the RTL of release 2.1. ``result_clear_last`` and ``mbist_reset`` fail on that RTL and stand in the ECO's patch of the testbench (``eco/``), where ``result_clear_last`` passes and ``mbist_reset`` still fails. The front-end source model and the bench's own engine and channel models were not read. The unit entries rest on the design specification's description of each unit testbench. The host and engine unit testbenches were checked against it by search only, and the slave loop unit testbench was not read. None of these runs was repeated for this section.

@@ -65,7 +65,7 @@ The RTL is frozen at commit `1d371e9` (`runs/rtl_freeze.rst`), with `NUM_CHANNEL
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the RTL (frozen), the reference model, the chip testbench (eleven runs, all passing on RTL and on both levels' netlists), coverage and mutants at both levels, both levels from RTL to GDS with SIGNOFF PASS in one clean `make signoff`, the floorplan with the middle passage, the pad ring with ports on the pads' Metal5 pins, the scripted ECO stage, GDS with seal ring and fill, the hand-off documents and views, and the project's checks for flat timing, utilization, IR share, electromigration, scan balance, scan shift and four-state reset.
+Closed: the specification (`doc/`), the RTL (frozen), the reference model, the chip testbench (eleven runs, all passing on RTL and on both levels' netlists, and the `requests` run of single-request cases, passing on RTL), coverage and mutants at both levels, both levels from RTL to GDS with SIGNOFF PASS in one clean `make signoff`, the floorplan with the middle passage, the pad ring with ports on the pads' Metal5 pins, the scripted ECO stage, GDS with seal ring and fill, the hand-off documents and views, and the project's checks for flat timing, utilization, IR share, electromigration, scan balance, scan shift and four-state reset.
 
 Open, in `signoff/pending` with its figure and cause:
 - The stricter antenna deck (the kit's deck without diode credit, `runs/chip_antenna_strict.rst`) flags two gates at a ratio of 211.5 (limit 200), inside the loop state SRAM under its `A_BIST_MEN`, `A_CLK` and `A_MEN` pins. Which of those nets reaches them was not traced. Sign-off's own antenna check passes. Since that deck gives a diode no credit, the fix at hand is a buffer beside the SRAM pin, so that the pin's own net is short; it was not tried.
@@ -132,6 +132,7 @@ It installs the Debian packages it uses, then runs `make ci` (`scripts/ci.sh`): 
 | `constraints/` | SDC by level and mode |
 | `flow/` | OpenROAD stages under make (`flow/flow.mk`), with each level's settings and hooks |
 | `scripts/` | Project checks, scan and four-state simulations, hand-off generators |
+| `eco/` | RTL and test patches of the RESULT clear ECO, applied to a copy by `make eco-copy` |
 | `signoff/` | Sign-off configurations, the specification's limits and the pending list |
 | `doc/` | Specification, interface, floorplan, integration, hand-off, design review |
 | `runs/` | Run table (`runs.csv`), sign-off figures (`signoff.csv`), run records and pictures |
