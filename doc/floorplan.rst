@@ -209,3 +209,35 @@ The ECO stage's mbist and functional rounds therefore try chains of one to three
 The window is narrow (``runs/chip_partition_clocks.rst`` section 2). At the fast corner the slave loop's 136 ``input_record`` registers capture from the partitions up to 0.1 ns after their means, while the earliest top launcher stands 0.03 ns after, so the partitions' clocks may move only 0.05 to 0.076 ns later. At the slow corner the ambiguity engine's ``scan_out`` launch registers, moved early for their pads, capture from the second partition 0.33 ns before its mean, which leaves 0.17 ns. A buffer moves a clock pin a little over twice as far at the slow corner as at the fast one. One ``sg13g2_buf_8`` at each copy met all four bounds on trial G, with 0.002 ns to spare on the binding one.
 
 Each ECO round times only its own mode, and every round routes each net again. The clock moves of the mbist and functional rounds come after the shift round has repaired shift hold, and the shift hold of the inputs against their 0 ns budget moves with them. The last shift pass (``ECO_PASS=last``) therefore repairs the shift hold of every synchronous input, with buffers only, in steps of about 0.04 ns at the fast corner, so that the input paths' functional setup keeps its slack; ``rst_n`` and ``spi_cs_n``, the asynchronous clears, are left out.
+
+8. Repair margins
+=================
+
+Every repair in the flow stops short of the sign-off limit by a margin of its own. Only sign-off's limits judge the design; the margins below are the flow's, and each is derived from the spread between the flow's figures and sign-off's on a clean run. The figures come from run B of commit ``58a020a`` (``runs/chip_repeatable_flow.rst``), a clean ``make signoff`` that ran to the end, unless a row names another run.
+
+The margins are set as follows.
+
+=======================  ==================================================  ==========================================================
+Repair                   Margin                                              Where
+=======================  ==================================================  ==========================================================
+Slew and load, place     10% below the Liberty and SDC limits                ``repair_design`` in ``flow/common/place.tcl``
+Slew and load, route     10%                                                 ``repair_design`` at global route, ``flow/common/route.tcl``
+Slew and load, ECO       20%; weak drivers buffered above 90% of their       ``flow/common/eco.tcl``, ``flow/common/drivers.tcl``
+                         load limit or above 2.25 ns of slew
+Setup                    0.05 ns at the slow corner, in every ECO round      ``repair_timing -setup_margin``
+Hold                     0.03 ns at placement, 0.05 ns after the tree, at    ``repair_timing -hold_margin``
+                         global route and in every ECO round, all corners
+Removal                  0.2 ns, ECO rounds                                  ``repair_removal``
+Port register skew       0.35 ns early at most, against 0.5 ns               ``flow/chip/eco_clocks.tcl``
+Partition clock pins     widest margin to the four bounds (section 7)        ``flow/chip/eco_clocks.tcl``
+=======================  ==================================================  ==========================================================
+
+Each ECO pass repairs on its own extraction and then routes every signal net again, so the database that sign-off reads is the one routed after the last repair. Between the last pass's extraction and sign-off's, the load of the 798 nets above 100 fF changed by a median of 0%, by at most +4.9% for 90% of them and +23.9% for 99%, and by +40% on the worst (``net8872``, 136 to 191 fF). The 90% load fraction therefore covers nine nets in ten, not every net: on the clean run of commit ``58a020a`` described in that record an ``sg13g2_inv_1`` ended at 301.8 fF against 300. Only a last pass that keeps the wires it does not touch would cover every net, and that is open. The 2.25 ns slew limit is 90% of the 2.507 ns Liberty limit of the weakest gates; an SRAM input's own limit of 0.6 ns is repaired only once it is exceeded.
+
+The last mbist pass of run B repaired setup to +0.254 ns as the flow reads it, and sign-off gave +0.148 ns in func and mbist. Two causes make up the 0.106 ns. On that run the flow's extraction was 12% light at the slow corner in the figures that a pass reports after its own routing, since the second extraction in one session scaled the slow corner's capacitance by 0.986 instead of 1.12, and the first one scaled the fast corner by 0.786 instead of 0.88 (``extract_corners`` in ``flow/common/detail.tcl``, since corrected; the setup repair itself read the first extraction's slow corner, which was right). And the wires of later passes move the paths: one full routing moved mbist setup from +0.389 to -0.026 ns. The 0.05 ns setup margin does not cover that, and setup closes only because the last pass of each mode repairs on the routing it inherits.
+
+Hold moved little between the flow and sign-off: +0.063 to +0.066 ns at the fast corner after the last passes, and +0.053 ns (shift) and +0.064 ns (func and mbist) in sign-off, so the 0.05 ns hold margin was still there at sign-off. Removal is repaired to 0.2 ns and ended at +0.27 ns. The port registers are held to 0.35 ns early on the flow's extraction and ended 0.432 ns early in sign-off, within the 0.5 ns limit.
+
+The clean runs C and D of commit ``7c11e81``, with the load fraction and the place margin above, ended with no load over its limit, setup +0.087 and +0.144 ns, hold +0.038 to +0.042 ns (shift, fast) and port register skew 0.440 to 0.441 ns. Run D missed one SRAM input's slew (0.604 ns against its own 0.5952), which the weak-driver pass reads only once it is over.
+
+The partition clock pins are the exception. The chain of buffers is chosen for the widest margin to the four bounds, and that margin is a few picoseconds in every run: the flow read +0.004 ns on run B, and flat timing then found a top register capturing 0.536 ns before the second partition's mean at the slow corner (0.5 allowed) and one launching 0.056 ns before the first partition's mean at the fast corner (0.05 allowed). On runs C and D the flow read +0.002 ns and flat timing found top registers capturing 0.065 to 0.069 ns after both partitions' means at the fast corner. The window between the bounds is narrower than the spread that the later passes add, so no margin can be held there with one chain at both partitions, and this is open (``signoff/pending``).

@@ -199,7 +199,7 @@ When ``irq`` rises for ``IRQ_STATUS.RESULT``, a new result and score map are pub
 
 1. Read ``IRQ_STATUS``. ``OVERRUN`` (bit 1) shows that a later run was dropped because the map was still held.
 2. Read ``RESULT_BIN``, ``RESULT_SCORE``, ``RESULT_CYC0`` and ``RESULT_CYC1``, and any ``SNAPSHOT`` and score words it needs. They stay unchanged while the map is held.
-3. Write 1 to ``IRQ_STATUS`` bit 0 to release the bank, with bit 1 set as well if ``OVERRUN`` was read. Bit 0 is written only when step 1 read ``RESULT`` as 1, because in release 2.1 a write in the last cycle of a run whose map is not held releases the new map at once. After the RESULT clear ECO such a write releases nothing (*NANYUKI-HDG Ports, Registers and Timing*, section 4.3.2).
+3. Write 1 to ``IRQ_STATUS`` bit 0 to release the bank, with bit 1 set as well if ``OVERRUN`` was read. Bit 0 is written only when step 1 read ``RESULT`` as 1, because in the frozen design a write in the last cycle of a run whose map is not held releases the new map at once. After the RESULT clear ECO such a write releases nothing (*NANYUKI-HDG Ports, Registers and Timing*, section 4.3.2).
 4. Read ``STICKY`` from time to time and clear what it shows.
 
 The release must come before the next run ends, or that run's result is dropped. The host therefore has about one epoch period for steps 1 to 3. A full score map is 1,024 read frames, about 3.4 ms at 20 MHz, which is more than the 1 ms period at the reset value of ``EPOCH_PERIOD``.

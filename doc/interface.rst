@@ -152,7 +152,7 @@ Case                                                                           T
 =============================================================================  =================================  ==========================================================================
 Hardware set and host clear of one bit in one cycle                            unit 6.4.9                         The bit stays set. This holds for every bit of ``IRQ_STATUS`` and ``STICKY``.
 ``IRQ_STATUS.RESULT`` cleared in the cycle that a result is published          unit 6.4.9, ``result_clear_late``  ``RESULT`` stays set, the new map stays held and no release is sent.
-``IRQ_STATUS`` bit 0 written in the last cycle of a run whose map is not held  ``result_clear_last``              The last cycle is cycle 7,188 (design specification section 6.3.2). ``RESULT`` reads 0 in that cycle, so no release is sent, the new map stays held and ``RESULT`` stays set. A write of 1 to bit 0 releases a map only if ``RESULT`` read 1 in the cycle of the write. Release 2.1 sends the release here, and it reaches the engine one cycle after the new map is published and releases it. ``RESULT`` then reads 1 while ``ENG_STATUS`` bit 2 reads 0, and the next run publishes over this map and result without ``OVERRUN``. The case runs on the ECO's patched testbench only.
+``IRQ_STATUS`` bit 0 written in the last cycle of a run whose map is not held  ``result_clear_last``              The last cycle is cycle 7,188 (design specification section 6.3.2). ``RESULT`` reads 0 in that cycle, so no release is sent, the new map stays held and ``RESULT`` stays set. A write of 1 to bit 0 releases a map only if ``RESULT`` read 1 in the cycle of the write. The frozen design sends the release here, and it reaches the engine one cycle after the new map is published and releases it. ``RESULT`` then reads 1 while ``ENG_STATUS`` bit 2 reads 0, and the next run publishes over this map and result without ``OVERRUN``. The case runs on the ECO's patched testbench only.
 Release in the last cycle of a run whose map is held                           unit 6.3.10                        That run drops its result and sets ``OVERRUN``, and the next run publishes.
 ``LOOP_LATENCY`` write in the cycle of a latency report                        unit 6.4.9                         The register is cleared and then takes the report.
 ``COEF`` or ``ENG_REF`` write while a commit is pending                        ``engine``                         Dropped, ``STICKY.COEF_REFUSED`` is set.
@@ -369,4 +369,4 @@ The test leaves its last background in every macro, so the host reloads the head
 
 The outcomes of section 4.3 were read from the RTL of ``spi_slave``, ``register_file``, ``dump_store``, ``slave_loop``, ``ambiguity_engine``, ``mbist_controller``, ``epoch_timer``, ``sample_capture``, ``reset_sync``, ``sync_2ff`` and ``nanyuki_chip``, and from the configuration path of ``nanyuki_correlator``. The rest of ``nanyuki_correlator``, ``mbist_port``, ``ambiguity_engine_product``, ``ambiguity_engine_weight``, and the SRAM, clock and pad wrappers were not read for it.
 
-The Test column comes from reading the chip testbench runs ``workload``, ``engine``, ``spi``, ``reset``, ``loop``, ``correlator``, ``mbist``, ``mbist_fault`` and ``scan`` and the testbench's pad monitor. The cases of the ``requests`` run were written from this section and the design specification, and each passes on the RTL of release 2.1. ``result_clear_last`` and ``mbist_reset`` fail on that RTL and stand in the ECO's patch of the testbench (``eco/``), where ``result_clear_last`` passes and ``mbist_reset`` still fails. The front-end source model and the bench's own engine and channel models were not read. The unit entries rest on the design specification's description of each unit testbench. The host and engine unit testbenches were checked against it by search only, and the slave loop unit testbench was not read. None of these runs was repeated for this section.
+The Test column comes from reading the chip testbench runs ``workload``, ``engine``, ``spi``, ``reset``, ``loop``, ``correlator``, ``mbist``, ``mbist_fault`` and ``scan`` and the testbench's pad monitor. The cases of the ``requests`` run were written from this section and the design specification, and each passes on the frozen RTL. ``result_clear_last`` and ``mbist_reset`` fail on that RTL and stand in the ECO's patch of the testbench (``eco/``), where ``result_clear_last`` passes and ``mbist_reset`` still fails. The front-end source model and the bench's own engine and channel models were not read. The unit entries rest on the design specification's description of each unit testbench. The host and engine unit testbenches were checked against it by search only, and the slave loop unit testbench was not read. None of these runs was repeated for this section.

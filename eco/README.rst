@@ -10,7 +10,7 @@ ECO of RESULT clear
 1. Fault
 ========
 
-In release 2.1 a write of 1 to ``IRQ_STATUS`` bit 0 sends a map release to the ambiguity engine unless the engine publishes a result in the cycle of the write. A write that lands in the last cycle of a run whose map is not held (cycle 7,188, *NANYUKI-HDG Design Specification*, section 6.3.2) is therefore passed on. The release reaches the engine in cycle 7,189, one cycle after the decision to publish, and clears the hold of the map that the run has just published. ``RESULT`` then reads 1 while ``ENG_STATUS`` bit 2 reads 0, and the next run publishes over this map and result without ``OVERRUN``.
+In the frozen design a write of 1 to ``IRQ_STATUS`` bit 0 sends a map release to the ambiguity engine unless the engine publishes a result in the cycle of the write. A write that lands in the last cycle of a run whose map is not held (cycle 7,188, *NANYUKI-HDG Design Specification*, section 6.3.2) is therefore passed on. The release reaches the engine in cycle 7,189, one cycle after the decision to publish, and clears the hold of the map that the run has just published. ``RESULT`` then reads 1 while ``ENG_STATUS`` bit 2 reads 0, and the next run publishes over this map and result without ``OVERRUN``.
 
 2. Fix
 ======
@@ -38,7 +38,7 @@ Patch               File                                Change
 The table gives each case of the RESULT clear, by the run cycle in which the write reaches the register file, with the first run after reset holding no map.
 
 =====  ======================  =========================================  =========================================
-Cycle  Case                    Release 2.1                                After the ECO
+Cycle  Case                    Frozen design                              After the ECO
 =====  ======================  =========================================  =========================================
 7,187  ``result_clear_early``  Map published and held, ``RESULT`` 1       Same
 7,188  ``result_clear_last``   ``RESULT`` 1, map released, next run       Map published and held, ``RESULT`` 1,

@@ -43,3 +43,5 @@ Gate at (um)        Inside                      Ratio
 ==================  ==========================  ========
 
 All four gates lie inside SRAM macros, at input pins whose nets climb to the upper metals to reach them. The route stage places diodes beside the partitions' pins but not beside the SRAMs', and the SRAMs' LEF views carry no gate area, so ``check_antennas`` cannot see these gates. A diode beside each SRAM input pin, placed by the route stage's diode hook as for the partitions, is the fix for the next route. The misses stay open.
+
+Two statements above were corrected later (``runs/chip_repeatable_flow.rst`` section 6): the SRAMs' LEF views do carry the gate area (0.201 um2 on these pins), which OpenDB reads, and what ``check_antennas`` misses is the macro's own metal; and the stricter deck still credits a diode or driver on every layer from the one where it joins the gate's wire upward.

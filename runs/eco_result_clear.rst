@@ -12,7 +12,7 @@ RESULT clear ECO: bench cases and patch
 
 The cases of the RESULT clear were written from *NANYUKI-HDG Ports, Registers and Timing*, section 4.3.2, and the design specification (sections 6.3.2, 6.4.3 and 6.4.5). Each resets the chip, starts the epoch timer and the engine with a period of 4,096 samples, and aims a write of 1 to ``IRQ_STATUS`` at one cycle of the first run, counted from the core edge that launches the ``epoch`` strobe. The write's last SCLK edge lies half a core period into the cycle two edges before its target. The cases one and two cycles after the last cycle pin that timing: the write in the cycle of publication leaves ``RESULT`` set and the write in the cycle after clears it, on both RTL versions.
 
-On the RTL of release 2.1 ``result_clear_last`` fails, exactly as section 4.3.2 of release 2.1 describes. The map is published and then released, and the next run publishes again without ``OVERRUN``::
+On the frozen RTL ``result_clear_last`` fails, exactly as section 4.3.2 described it before the ECO. The map is published and then released, and the next run publishes again without ``OVERRUN``::
 
    93000 [result_clear_last] write of 1 to IRQ_STATUS bit 0 in cycle 7188 of a run whose map is not held
    ERROR 246098000 [result_clear_last] ENG_STATUS after a clear in cycle 7188 (0x001b): read 0x00000100, expected 0x00000104
@@ -53,7 +53,7 @@ All twelve runs pass, ``requests`` with 236 checks and ``result_clear_last`` amo
 The table lists the cases. Each runs alone as ``+test=NAME`` and, except ``mbist_reset``, in the ``requests`` run, which is the twelfth run of ``design.json``.
 
 ======================  ==================================================================  ==========  ===========  ==========
-Case                    Row of section 4.3                                                  Where       Release 2.1  Patched
+Case                    Row of section 4.3                                                  Where       Frozen       Patched
 ======================  ==================================================================  ==========  ===========  ==========
 ``readonly_write``      Write to a read-only register                                       ``tb/``     pass         pass
 ``commit_twice``        ``ENG_COMMIT`` while a commit is pending                            ``tb/``     pass         pass

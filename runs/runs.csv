@@ -56,3 +56,11 @@ chip_partition_clocks,chip,7e1c1ce+last_pass,final,0.061,,-0.002,0,,,trial F (la
 chip_partition_clocks,chip,a2fe43d,final,0.107,,0.031,0,0,,trial G on e60fac3's route: chip SIGNOFF PASS (31 checks); flat timing and make checks pass; strict antenna deck 2 gates at 211.5
 chip_partition_clocks,chip,d3c2092,final,0.107,,0.031,0,0,477258,clean make signoff (THREADS=8; 1 h 59 min): correlator and chip SIGNOFF PASS; make checks pass; strict antenna deck 2 gates at 211.5
 chip_partition_clocks,chip,d3c2092,release,0.107,,0.031,0,0,477258,release runs on the clean run's databases: correlator SIGNOFF PASS (28) and chip SIGNOFF PASS (31) under the release bars
+chip_repeatable_flow,correlator,58a020a,place,2.126,,0.169,,,,runs A and B: place differs by one mirrored cell (4238 and 4237); tree to final the same
+chip_repeatable_flow,chip,58a020a,route,-0.538,-1.184,0.057,0,0,,run A; same as B up to the router's second track assignment pass
+chip_repeatable_flow,chip,58a020a,route,-0.586,-1.482,0.057,0,0,,run B; track assignment 15468 and 14560 wires against 15486 and 14563 in A
+chip_repeatable_flow,chip,58a020a,final,0.148,,0.053,0,0,478020,run B clean make signoff (2 h 34 min): chip SIGNOFF FAIL on record only; flat skew bounds fail (0.536 slow; 0.056 fast)
+chip_repeatable_flow,chip,7c11e81,route,-0.705,-5.272,-0.020,0,0,,run C; same as D up to the router's second track assignment pass
+chip_repeatable_flow,chip,7c11e81,final,0.087,,0.042,0,0,477510,run C clean make signoff (2 h 38 min): chip SIGNOFF FAIL on record only; flat skew bounds fail (0.065 and 0.067 fast); strict antenna pass
+chip_repeatable_flow,chip,7c11e81,route,-0.686,-5.123,-0.018,0,0,,run D
+chip_repeatable_flow,chip,7c11e81,final,0.144,,0.038,0,0,477560,run D clean make signoff (2 h 38 min): chip SIGNOFF FAIL on electrical (1 SRAM input slew) and record; flat skew bounds fail (0.066 and 0.069 fast); strict antenna pass

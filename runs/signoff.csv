@@ -8,7 +8,7 @@ chip,bench_sweep_cycles_per_pair,1024
 chip,cell_area_um2,475872
 chip,core_area_um2,3.60506e+06
 chip,die_area_um2,6.76e+06
-chip,excepted_endpoints,1268
+chip,excepted_endpoints,1272
 chip,exceptions,28
 chip,hold_slack_ns,-0.066142
 chip,max_delays_ns,28.775

@@ -85,7 +85,7 @@ MBIST_REFUSED           A start of MBIST that section 6.4.7 refuses
 MBIST_BLOCKED           A window access or an enable write during MBIST (section 6.4.7)
 ======================  ========================================================================
 
-A host write of 1 to IRQ RESULT pulses ``eng_release`` one cycle later only if RESULT reads 1 in the cycle of the write. After a run whose map is not held, RESULT reads 1 from the cycle after ``eng_published``, so a write in the run's last cycle or in the cycle of ``eng_published`` sends no release, and the new map stays held with RESULT set. Release 2.1 blocks the release only in the cycle of ``eng_published``, and a write in the run's last cycle releases the map that the run publishes (*NANYUKI-HDG Ports, Registers and Timing*, section 4.3.2). ``irq_out`` is a register that is loaded only while ``launch_slot`` is high, with ``(IRQ_STATUS & IRQ_ENABLE) != 0``. ``LOOP_LATENCY`` keeps the largest ``latency_value`` reported with ``latency_valid`` by any partition. A write clears it, and a report in the cycle of the write is kept. ``MBIST_STATUS`` bit 1 is set by ``mbist_done`` and cleared by the next accepted start.
+A host write of 1 to IRQ RESULT pulses ``eng_release`` one cycle later only if RESULT reads 1 in the cycle of the write. After a run whose map is not held, RESULT reads 1 from the cycle after ``eng_published``, so a write in the run's last cycle or in the cycle of ``eng_published`` sends no release, and the new map stays held with RESULT set. The frozen design blocks the release only in the cycle of ``eng_published``, and a write in the run's last cycle releases the map that the run publishes (*NANYUKI-HDG Ports, Registers and Timing*, section 4.3.2). ``irq_out`` is a register that is loaded only while ``launch_slot`` is high, with ``(IRQ_STATUS & IRQ_ENABLE) != 0``. ``LOOP_LATENCY`` keeps the largest ``latency_value`` reported with ``latency_valid`` by any partition. A write clears it, and a report in the cycle of the write is kept. ``MBIST_STATUS`` bit 1 is set by ``mbist_done`` and cleared by the next accepted start.
 
 6.4.7 Memory BIST start and block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -324,12 +324,13 @@ puts "cts_tree trunk_register_buffers $trunk_loads"
 # ============================================================================
 
 # An SRAM clock pin's gate is 0.2 um2, and a tree net's Metal2 and Metal3
-# reach it ahead of the larger gates on the net. On the clean run of
-# commit 58a020a one leaf net of 1,622 um fed the clock pins of the loop
-# state SRAM and of a score SRAM 540 um apart, and the kit's antenna deck
-# without diode credit flagged both at ratios of 211 to 214 (limit 200),
-# while the bare macros carry no marker. An SRAM whose clock net reaches
-# further than 150 um from its pins gets a buffer of its own beside them.
+# reach it ahead of the larger gates on the net. On a clean run of commit
+# 58a020a one leaf net of 1,622 um fed the clock pins of the loop state
+# SRAM and of a score SRAM 540 um apart, and on another the kit's antenna
+# deck without its blanket diode credit flagged the score SRAM's clock
+# gates at 213.7 (limit 200), while the bare macros carry no marker. An
+# SRAM whose clock net reaches further than 150 um from its pins gets a
+# buffer of its own beside them.
 set sram_clock_buffers 0
 foreach sram [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} {

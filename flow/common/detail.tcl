@@ -42,11 +42,13 @@ proc extract_corners {spef} {
   }
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef
-  set applied 1.0
+  # adjust_rc scales the extracted values by an absolute factor, and the
+  # factor outlives the next extraction, so the typical corner comes last.
+  # Relative steps here gave 0.786 at the fast corner and 1.136 at the
+  # typical one, and 0.986 at the slow corner of a second extraction in
+  # one session (commit 7c11e81).
   foreach {corner factor} {slow 1.12 fast 0.88 typ 1.0} {
-    set step [expr {$factor / $applied}]
-    adjust_rc -cc_factor $step -gndc_factor $step
-    set applied $factor
+    adjust_rc -cc_factor $factor -gndc_factor $factor
     set corner_spef [file rootname $spef]_$corner.spef
     write_spef $corner_spef
     read_spef -corner $corner $corner_spef

@@ -8,45 +8,31 @@ NANYUKI-HDG is a dual-antenna GPS L1 heading baseband for single-board GNSS comp
 
 ## Status
 
-Both levels are signed off. The clean `make signoff` of commit `d3c2092` (`THREADS=8`, empty build folder, 1 h 59 min, run record `runs/chip_partition_clocks.rst` section 6) built both levels to GDS and gave:
+Not signed off. Release 2.0 was made from the clean `make signoff` of commit `d3c2092`, and clean rebuilds do not reproduce it. Three clean runs since, from empty build folders at eight threads, each failed at least one item (run record `runs/chip_repeatable_flow.rst`):
 
-| Level or script | Result |
-|---|---|
-| `correlator` sign-off | **SIGNOFF PASS** (28 checks) |
-| `chip` sign-off | **SIGNOFF PASS** (31 checks; `frozen`, `rebuilt` and `faults` not applicable) |
-| Four-state reset (RTL and netlists), scan shift, hand-off views and documents | pass |
-| `make checks`: flat timing, utilization, IR share, scan balance, grid electromigration | pass |
-| Stricter antenna deck (`make chip-antenna-strict`) | **fail**: two gates at a ratio of 211.5 (limit 200), open in `signoff/pending` |
+| Clean run | `correlator` sign-off | `chip` sign-off | `make checks` | Other scripts |
+|---|---|---|---|---|
+| `d3c2092` (release 2.0, 1 h 59 min) | SIGNOFF PASS | SIGNOFF PASS | pass | pass; strict antenna deck 2 gates at 211.5 |
+| `58a020a`, an earlier rebuild (3 h 35 min) | SIGNOFF PASS | SIGNOFF FAIL: one load at 301.8 fF (300) | pass | pass; strict antenna deck 4 gates at 211.5 to 213.7 |
+| `58a020a`, run B (2 h 34 min) | SIGNOFF PASS | SIGNOFF FAIL: `record` only | **fail**: flat skew bounds | pass |
+| `7c11e81`, run C (2 h 38 min) | SIGNOFF PASS | SIGNOFF FAIL: `record` only | **fail**: flat skew bounds | pass |
+| `7c11e81`, run D (2 h 38 min) | SIGNOFF PASS | SIGNOFF FAIL: one SRAM input slew 0.604 ns (0.5952), `record` | **fail**: flat skew bounds | pass |
 
-The figures in this README come from that run unless a row names another. How each class of the first full pass's misses went, from that pass (commit `e900ef4`, `runs/chip_route_signoff.rst`) through the clean run of `6bad7fb` (`runs/chip_clean_signoff.rst`) to the clean run of `d3c2092`:
+Why the runs part: the detailed placer's `optimize_mirroring` orders its candidates through a map keyed by address, and the detailed router's track assignment races between its threads. Commit `7c11e81` replaced the first with a mirroring pass in a fixed order (`flow/common/mirror.tcl`), and two runs of it are now the same as databases up to the chip's detailed router; the router's race parted them there, as it can part any two runs, and a one-thread router would add about four hours to a build. The same commit pins the build at eight threads in `flow/flow.mk`, repairs slew and load at placement with a 10% margin, buffers weak drivers from 90% of their load limit in the ECO, and gives each SRAM clock pin a buffer of its own. The repair margins and their derivation are in `doc/floorplan.rst` section 8.
 
-| Class | First full pass | Clean run of `6bad7fb` | Clean run of `d3c2092` |
-|---|---|---|---|
-| Setup, every mode and corner | -4.880 ns, 87 endpoints | +0.109 ns | +0.107 ns |
-| Hold, every mode and corner | 320, 247 and 182 endpoints | +0.047 ns (func and mbist); shift met but for removal | +0.048 ns (func and mbist), +0.031 ns (shift) |
-| SPI shift hold; `spi_cs_n` removal | -1.482 ns, 212 endpoints; -0.599 and -0.934 ns | met | met |
-| Reset synchronizer removal in shift | met | -0.066 ns (fast), 2 endpoints | +0.357 ns (fast) |
-| Output budgets (`scan_out[1]`, `spi_miso`) | -0.330 and -0.444 ns | met | met (+0.429 and +0.785 ns, slow) |
-| Port register skew (0.5 ns) | 0.945 ns (commit `8f5cfff`) | 0.599 ns | 0.456 ns |
-| Clock pin slew at typical (150 ps) | 249 ps at the divider | 37 ps | 36 ps |
-| Slew and load limits | 276 slew and 101 load pins | 1 pin (1.23 ns against 1.2) | none |
-| Routing check | fail | pass | pass |
-| Flat timing's skew bounds | partition registers 0.44 to 0.74 ns after the top's (0.5) | 0.578 ns (slow, 0.5) and 0.102 ns (fast, 0.05) | met: 0.046 and 0.048 ns (fast), 0.460 ns (slow) |
-| Stricter antenna deck | not run | 2 gates at 200.7 and 202.3 | 2 gates at 211.5 |
+What stops sign-off now is the partition skew bounds of flat timing (`signoff/pending`): on both runs of `7c11e81` top registers capture 0.065 to 0.069 ns after the partitions' means at the fast corner, against 0.05. The `record` miss of all three runs (`excepted_endpoints` 1,272 against 1,268) was renewed from run C. Since runs C and D, `flow/common/detail.tcl` scales the extracted capacitance correctly at the fast and typical corners and in a second extraction of a session; that change has not been through a clean run.
 
-What closed the last misses (`runs/chip_reset_capture.rst`, `runs/chip_partition_clocks.rst`): the bound on `rst_n` became one core period (commit `ccf51b6`); the tree stage moves the front-end capture registers and the divider 0.3 ns ahead of the mean (`ccf51b6`, `d28333b`); the ECO's port clock hook holds them and the output launch registers to the port register rule on extracted parasitics (`e60fac3`, `7e1c1ce`); the last shift pass repairs the shift hold of every synchronous input with buffers only, and the mbist and functional rounds put one chain of buffers in front of both partitions' clock pins, chosen on extracted parasitics against the four skew bounds of the partition's budgets (`a2fe43d`, `doc/floorplan.rst` section 7).
-
-The RTL is frozen at commit `1d371e9` (`runs/rtl_freeze.rst`), with `NUM_CHANNELS = 8`.
+The figures below come from run C of commit `7c11e81` unless a row names another run. The RTL is frozen at commit `1d371e9` (`runs/rtl_freeze.rst`), with `NUM_CHANNELS = 8`.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.3 ns uncertainty | 9.775 ns, WNS >= 0 | partition +2.154 ns; chip +0.107 ns (func and mbist, slave loop into the offset registers); flat timing agrees | sign-off of both levels, `make check-flat-timing` |
-| Hold, every mode and corner | >= 0 | partition +0.039 ns; chip +0.048 ns (func and mbist, fast) and +0.031 ns (shift, fast) | sign-off |
-| Recovery and removal | >= 0 | chip recovery +0.455 ns (func, slow), removal +0.258 ns (func, fast, the MISO register's clear) and +0.357 ns (shift, fast, the reset synchronizer) | sign-off |
-| Port budgets (FE 18/2 ns, SPI 22 and 20 ns, others 2 ns, shift 10 ns) | met | met on every port; worst output setup +0.429 ns (`scan_out[3]`, func, slow) | sign-off |
-| Clock pin slew at typical, port register skew | 150 ps, 0.5 ns | slew 36 ps; port skew 0.456 ns (`score_word[55]`) | sign-off `clocks` |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over in any mode or corner | sign-off `electrical` |
-| Partition registers against the top's | within the port budgets | top registers capture at most 0.048 ns after a partition's mean at fast (0.05 allowed) and 0.460 ns before it at slow (0.5) | `make check-flat-timing` |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.3 ns uncertainty | 9.775 ns, WNS >= 0 | partition +2.154 ns; chip +0.087 ns (func and mbist, slave loop); run D +0.144 ns; flat timing agrees | sign-off of both levels, `make check-flat-timing` |
+| Hold, every mode and corner | >= 0 | partition +0.039 ns; chip +0.060 ns (func and mbist, fast) and +0.042 ns (shift, fast); run D +0.038 ns | sign-off |
+| Recovery and removal | >= 0 | chip recovery +0.613 ns (func, slow), removal +0.282 ns (func, fast, the MISO register's clear) and +0.362 ns (shift, fast, the reset synchronizer) | sign-off |
+| Port budgets (FE 18/2 ns, SPI 22 and 20 ns, others 2 ns, shift 10 ns) | met | met on every port; worst output setup +0.471 ns (`scan_out[2]`, func, slow) | sign-off |
+| Clock pin slew at typical, port register skew | 150 ps, 0.5 ns | slew 37 ps; port skew 0.441 ns (`score_word[55]`) | sign-off `clocks` |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over in any mode or corner; run D: one SRAM input at 0.604 ns against 0.5952 | sign-off `electrical` |
+| Partition registers against the top's | within the port budgets | **missed**: top registers capture up to 0.067 ns after a partition's mean at fast (0.05 allowed); at slow 0.462 ns before it (0.5) | `make check-flat-timing` |
 | Utilization | 56% | 56.61% (standard cells of both levels and the SRAMs over the 1,900 um core) | `make check-utilization` |
 | Die | 6.76 mm2 goal | 2,600 x 2,600 um, core 1,899.84 x 1,897.56 um | sign-off `goals`, `doc/plan.rst` section 9 |
 | Offset latency, uncontended | <= 10 cycles | 8 | bench `+test=workload` (sign-off) |
@@ -56,40 +42,39 @@ The RTL is frozen at commit `1d371e9` (`runs/rtl_freeze.rst`), with `NUM_CHANNEL
 | Four scan chains within 5% | 5% | 1,985 to 1,988 flops, 0.15% apart; shift simulation passes through all four on the routed netlists | `make check-scan-balance`, `make scan-shift` |
 | Static IR drop | 1% partition, 2% top, 3% per rail | partition 0.074% VDD and 0.074% VSS; top 0.929% VDD and 0.812% VSS fed at the core supply pads | sign-off, `make check-ir-share` |
 | Grid DC electromigration at 125 C | within the kit's limits | every grid segment of both levels within the derated limits; highest use 47.94% | `make check-em` |
-| Power, workload at the typical corner | recorded | 70.63 mW: 38.49 mW in the partitions (2 x 19.23 mW from their own run) and SRAMs, 13.77 mW in the clock network, 11.80 mW in registers, 6.40 mW in the pads | sign-off |
+| Power, workload at the typical corner | recorded | 70.67 mW, 19.23 mW of it in each partition (their own run) | sign-off |
 | Signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | as stated | chip signals on Metal2 to Metal5 (Metal1 for pin access), clocks on Metal4 and Metal5, ports on the pads' Metal5 pins | sign-off `routing` |
-| DRC, LVS, antennas | clean | both levels: DRC with density, LVS and the sign-off antenna check pass, router 0 violations. The stricter antenna deck flags two gates at 211.5 (limit 200) | sign-off, `make chip-antenna-strict` |
+| DRC, LVS, antennas | clean | both levels: DRC with density, LVS and the sign-off antenna check pass, router 0 violations. The stricter antenna deck passes on runs B, C and D | sign-off, `make chip-antenna-strict` |
 | Seal ring and fill at the chip | present, density met | seal ring and tiled fill; density in the chip's DRC | `make chip-gds`, sign-off |
 | Mutants | 85% of 30, 70% of 20 | chip 93.3% and 95.0%; partition 96.7% and 80.0% | sign-off |
 | Coverage | 90% lines and branches | 98.7% lines, 97.1% branches (chip); 99.5% and 98.7% (partition) | sign-off, in CI |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the RTL (frozen), the reference model, the chip testbench (eleven runs, all passing on RTL and on both levels' netlists, and the `requests` run of single-request cases, passing on RTL), coverage and mutants at both levels, both levels from RTL to GDS with SIGNOFF PASS in one clean `make signoff`, the floorplan with the middle passage, the pad ring with ports on the pads' Metal5 pins, the scripted ECO stage, GDS with seal ring and fill, the hand-off documents and views, and the project's checks for flat timing, utilization, IR share, electromigration, scan balance, scan shift and four-state reset.
+Closed: the specification (`doc/`), the RTL (frozen), the reference model, the chip testbench (eleven runs passing on RTL and on both levels' netlists, and the `requests` run of single-request cases of `doc/interface.rst` section 4.3, passing on RTL and not yet run on netlists), coverage and mutants at both levels, both levels from RTL to GDS in one `make signoff`, the correlator signed off in every clean run, the floorplan with the middle passage, the pad ring with ports on the pads' Metal5 pins, the scripted ECO stage, GDS with seal ring and fill, the hand-off documents and views, the project's checks, and the patches of the RESULT clear ECO with its bench on the patched copy (`eco/`, `runs/eco_result_clear.rst`); that ECO's layout script and its own sign-off of a database are not done.
 
-Open, in `signoff/pending` with its figure and cause:
-- The stricter antenna deck (the kit's deck without diode credit, `runs/chip_antenna_strict.rst`) flags two gates at a ratio of 211.5 (limit 200), inside the loop state SRAM under its `A_BIST_MEN`, `A_CLK` and `A_MEN` pins. Which of those nets reaches them was not traced. Sign-off's own antenna check passes. Since that deck gives a diode no credit, the fix at hand is a buffer beside the SRAM pin, so that the pin's own net is short; it was not tried.
-
-Thin margins, met but worth knowing: the flat timing check's fast skew bound is met by 0.002 to 0.004 ns (the partition clock chain is chosen on the flow's own extraction, whose estimate of that margin was 0.006 ns), and shift hold by 0.031 ns.
+Open:
+- The flat timing check's partition skew bounds (`signoff/pending`, with its figures). One buffer chain in front of both partitions' clock pins cannot hold a window of 0.1 ns at the fast corner, across which the top registers on a partition's paths already spread.
+- Repeatable builds: the detailed router's track assignment gives another chip on another run of the same commit (`runs/chip_repeatable_flow.rst` section 3.2).
+- Each ECO pass routes every signal net again after its repair, so slew and load at sign-off spread by up to 40% from what the last pass repaired against (`doc/floorplan.rst` section 8). Run D's SRAM input slew came from that, on a pin whose own limit lies below the pass's 2.25 ns design limit.
+- The ECO of the RESULT clear (`doc/interface.rst` section 4.3.2) needs a signed-off frozen chip to start from. The `mbist_reset` case fails on the frozen and on the patched RTL, since the table macro's model stops the run when a core reset drops its BIST enable.
 
 Noticed and left alone:
-- An interrupt clear written in the last cycle of a sweep releases the score map that was just published (`doc/interface.rst` section 4.3.2). The RTL is frozen, so the document gives the firmware rule that avoids it, and no testbench run covers it yet.
+- An SRAM signal pin whose route-stage diode ends up behind a later hold buffer keeps a long bare net (the loop state SRAM's `A_ADDR[0]` on run A). The strict deck passed on runs B, C and D, and nothing holds it there.
 - The grid electromigration check derates the kit's 105 C current limits to 125 C by Black's equation with assumed figures (0.9 eV, n = 2), since the kit gives none (`runs/own_checks.rst` section 9).
-- `flow/chip/cts_tree.tcl` still inserts its buffers with its own OpenDB edits, of the same shape as `buffer_at_pin` in `flow/common/drivers.tcl` (the duplicates tool lists the pair). Folding the two would change the tree stage's inputs, and was not done.
-- A design limit set by `set_max_transition` in an OpenROAD session could not be raised again by a second call (the tighter value stayed), so the 2.25 ns reading limit of `buffer_weak_drivers` holds for the rest of each ECO round.
-- The route stage does not give the same result on every run of the same inputs at the same thread count: -0.353 ns of setup on two clean runs and -0.328 ns on a third, stopped one; the cause was not looked for. The ECO stage and sign-off gave the same figures on trial G and the clean run of `d3c2092`.
-- After a partition clock chain is tried and taken out again, its feed net has no parasitics until the next extraction, so the ECO round's last margin figure reads a few picoseconds off the first.
+- `flow/chip/cts_tree.tcl` inserts its buffers with its own OpenDB edits, of the same shape as `buffer_at_pin` in `flow/common/drivers.tcl`.
+- A design limit set by `set_max_transition` in an OpenROAD session could not be raised again by a second call, so the 2.25 ns reading limit of `buffer_weak_drivers` holds for the rest of each ECO round.
 
 ## Release 2.0
 
-Release 2.0 is made from the databases of the clean `make signoff` of commit `d3c2092`, and both levels in it are signed off. The release runs read those databases (`runs/chip_partition_clocks.rst` section 7):
+Release 2.0 is made from the databases of the clean `make signoff` of commit `d3c2092`, and both levels in it were signed off on those databases (`runs/chip_partition_clocks.rst` section 7):
 
 | Level | Command | Verdict |
 |---|---|---|
 | `correlator` | `signoff run signoff/correlator.toml --release -j 4` | SIGNOFF PASS, 28 checks |
 | `chip` | `signoff run signoff/chip.toml --release -j 8` | SIGNOFF PASS, 31 checks |
 
-Release notes. The release holds the RTL, the testbench, the constraints by mode, the flow from synthesis to GDS with the ECO stage, the sign-off configurations and the hand-off documents (`doc/handoff.rst`, `doc/integration.rst`); `make handoff` writes the views. Its known limitation is the open item above: the kit's stricter antenna deck flags two gates at 211.5 inside the loop state SRAM. SRAM power and timing rest on the kit's Liberty models and are estimates. Release 1.0 was made from the clean run of commit `6bad7fb`, whose chip was not signed off (`runs/chip_clean_signoff.rst` section 5, `runs/release_correlator.rst`).
+A clean rebuild of that design does not give those databases, and none of the three clean rebuilds since passed every item (the Status section). Release 2.1, from two clean runs that agree, has not been made. Release 1.0 was made from the clean run of commit `6bad7fb`, whose chip was not signed off (`runs/chip_clean_signoff.rst` section 5, `runs/release_correlator.rst`).
 
 ## Tools
 
@@ -107,7 +92,7 @@ It installs the Debian packages it uses, then runs `make ci` (`scripts/ci.sh`): 
 
 `make checks` runs the project's own checks on the final databases: flat timing across the hierarchy, utilization, IR share between the levels, scan balance and grid electromigration. `make scan-shift`, `make fourstate` and `make fourstate-netlist` run the scan shift and four-state simulations.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` on each, the strict antenna deck, the four-state and scan shift simulations and `make checks`, and writes the hand-off views with `make handoff` (GDS with seal ring and fill, LEF, Liberty, netlists, SPEF and SDC of each level and mode, in `build/handoff/`, none committed). It takes several hours and runs outside CI.
+The build runs at eight threads (`THREADS` in `flow/flow.mk`); another count must be given on make's command line, and gives another layout. `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` on each, the strict antenna deck, the four-state and scan shift simulations and `make checks`, and writes the hand-off views with `make handoff` (GDS with seal ring and fill, LEF, Liberty, netlists, SPEF and SDC of each level and mode, in `build/handoff/`, none committed). It takes several hours and runs outside CI.
 
 ## Documents
 
