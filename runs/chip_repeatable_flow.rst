@@ -201,3 +201,23 @@ No release 2.1 was made. Neither clean run of ``7c11e81`` passes: both miss the 
 - Each ECO pass routes every signal net again after its repair, which is where the load and slew spread comes from (``doc/floorplan.rst`` section 8). A pass that keeps the wires it does not touch was not tried.
 - An SRAM signal pin whose route-stage diode ends up behind a later repair cell is left with a bare long net (loop state ``A_ADDR[0]`` on run A, estimated at 241 by the flow's own figures). The strict deck passed on runs B, C and D, so nothing fails there now, but nothing holds it either.
 - The extraction fix of section 8 and the figures that it changes were not run through the flow.
+
+11. Trial E: the ECO with the corrected extraction
+==================================================
+
+Trial E ran the ECO stage of commit ``87dabd9`` (the corrected ``extract_corners``) on a copy of run C's routed database, the earlier stages kept, by the stage's own commands outside make (make would have rebuilt from the tree stage, whose hook's comments changed). The partition clock margins that the mbist and functional rounds read, now on a fast corner at 0.88 of the nominal::
+
+   mbist  as built  -0.075 (g_corr[1] capture late at fast)
+          buf_2     -0.005 (g_corr[1] capture early at slow)   kept
+          buf_4     -0.008 (g_corr[1] capture late at fast)
+          buf_8     -0.029 (g_corr[1] capture late at fast)
+   func   as built  -0.014 (g_corr[1] capture early at slow)   kept (no chain better; +0.001 as read after the trials)
+
+Runs C and D had read +0.002 ns for their chain (``sg13g2_buf_8``) on the light fast corner, where flat timing then found -0.015 to -0.019 ns. With the fast corner right, the flow itself finds no chain with a positive margin: the window cannot be met by one chain at both partitions. The rounds' closing setup figures now read +0.117 ns (func) and +0.147 ns (mbist) at the slow corner, against +0.49 to +0.53 ns on runs C and D, whose second extraction was 12% light.
+
+The final database of trial E (``make check-flat-timing`` on it) met flat setup at +0.236 ns and hold at +0.050 ns (shift, fast) and +0.060 ns (func and mbist, fast), and missed the skew bounds on both sides, now that the mbist round kept an ``sg13g2_buf_2`` at each copy::
+
+   func   slow  FAIL g_corr[1].u_corr: a top register captures 0.602 ns before the partition's mean, 0.5 allowed
+   func   fast  FAIL g_corr[0].u_corr: a top register launches 0.074 ns before the partition's mean, 0.05 allowed
+
+Sign-off was not run on trial E. The trial confirms the reading of section 7: the flat skew bounds need a structural change to the partition clocks or to the top registers on the partitions' paths, not a better choice among the chains.
