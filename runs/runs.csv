@@ -64,3 +64,4 @@ chip_repeatable_flow,chip,7c11e81,route,-0.705,-5.272,-0.020,0,0,,run C; same as
 chip_repeatable_flow,chip,7c11e81,final,0.087,,0.042,0,0,477510,run C clean make signoff (2 h 38 min): chip SIGNOFF FAIL on record only; flat skew bounds fail (0.065 and 0.067 fast); strict antenna pass
 chip_repeatable_flow,chip,7c11e81,route,-0.686,-5.123,-0.018,0,0,,run D
 chip_repeatable_flow,chip,7c11e81,final,0.144,,0.038,0,0,477560,run D clean make signoff (2 h 38 min): chip SIGNOFF FAIL on electrical (1 SRAM input slew) and record; flat skew bounds fail (0.066 and 0.069 fast); strict antenna pass
+chip_repeatable_flow,chip,87dabd9,eco,0.236,,0.050,0,0,,trial E: ECO with the corrected extraction on run C's route; flat setup +0.236 hold +0.050; skew bounds missed (0.602 slow; 0.074 fast); sign-off not run

@@ -20,7 +20,7 @@ Not signed off. Release 2.0 was made from the clean `make signoff` of commit `d3
 
 Why the runs part: the detailed placer's `optimize_mirroring` orders its candidates through a map keyed by address, and the detailed router's track assignment races between its threads. Commit `7c11e81` replaced the first with a mirroring pass in a fixed order (`flow/common/mirror.tcl`), and two runs of it are now the same as databases up to the chip's detailed router; the router's race parted them there, as it can part any two runs, and a one-thread router would add about four hours to a build. The same commit pins the build at eight threads in `flow/flow.mk`, repairs slew and load at placement with a 10% margin, buffers weak drivers from 90% of their load limit in the ECO, and gives each SRAM clock pin a buffer of its own. The repair margins and their derivation are in `doc/floorplan.rst` section 8.
 
-What stops sign-off now is the partition skew bounds of flat timing (`signoff/pending`): on both runs of `7c11e81` top registers capture 0.065 to 0.069 ns after the partitions' means at the fast corner, against 0.05. The `record` miss of all three runs (`excepted_endpoints` 1,272 against 1,268) was renewed from run C. Since runs C and D, `flow/common/detail.tcl` scales the extracted capacitance correctly at the fast and typical corners and in a second extraction of a session; that change has not been through a clean run.
+What stops sign-off now is the partition skew bounds of flat timing (`signoff/pending`): on both runs of `7c11e81` top registers capture 0.065 to 0.069 ns after the partitions' means at the fast corner, against 0.05. The `record` miss of all three runs (`excepted_endpoints` 1,272 against 1,268) was renewed from run C. Since runs C and D, `flow/common/detail.tcl` scales the extracted capacitance correctly at the fast and typical corners and in a second extraction of a session; that change has not been through a clean run. An ECO of it on run C's route (trial E, run record section 11) read the partition window correctly, found no chain with a positive margin, and missed the bounds on both sides in flat timing (0.602 ns at slow, 0.074 ns at fast), with flat setup +0.236 ns.
 
 The figures below come from run C of commit `7c11e81` unless a row names another run. The RTL is frozen at commit `1d371e9` (`runs/rtl_freeze.rst`), with `NUM_CHANNELS = 8`.
 
