@@ -199,12 +199,18 @@ Launch registers of ``scan_out``, ``bist_pass``,   Early: their pads take 4.3 to
 ``bist_fail``                                      against a 2 ns output budget                           ECO: buffers where more than 0.35 ns early
 Eight front-end capture registers                  Early: their shift hold from the inputs at 0 ns        As above
 Partition clock pins                               The partition's mean on the top registers at its       Tree stage: tap for the top's mean at
-                                                   pins (the partition's port budgets)                    slow; ECO: centred on the four bounds
+                                                   pins (the partition's port budgets)                    slow; ECO: a chain at each copy, and
+                                                                                                          buffers at early top registers
 =================================================  =====================================================  ==========================================
 
 The partition's port budgets (``constraints/correlator_func.sdc``) count from the mean clock arrival at the partition's registers, and so put the top's register on each path at that mean. A top register may launch late or capture early by 0.5 ns at the slow corner, the placement allowance in each budget, and may launch early or capture late by 0.05 ns at the fast corner, the hold margin that the partition was repaired with. ``make check-flat-timing`` judges the four bounds on the flat chip. The tree stage places each partition clock pin by placement estimates, and the routed top stands later than those: on the clean run of commit ``e60fac3`` the mean at the top's registers was 2.066 ns (slow) at the tree stage and 2.341 ns in flat timing after the ECO of commit ``7e1c1ce``, with both partitions' means 0.13 to 0.14 ns before it.
 
-The ECO stage's mbist and functional rounds therefore try chains of one to three buffers in front of both partitions' clock pins on extracted parasitics, the same chain at each copy so that the copies keep their skew to each other, and keep the chain that leaves the widest margin to the four bounds (``flow/chip/eco_clocks.tcl``). The partition's mean late insertion delay at each corner comes from its views stage, which writes it beside each Liberty view; the view itself holds only its earliest and latest register.
+The ECO stage's mbist and functional rounds therefore move both sides on extracted parasitics (``flow/chip/eco_clocks.tcl``), taking the registers at the other end of each copy's pins as the flat check takes them: every register behind a data pin, the launching registers of the reset and the shift enable, and the other copy's registers on the scan link between the copies. The scan link's registers stand within 0.013 ns of their copy's mean at both corners (the correlator's final database of the clean run of this section's record), so the hook takes them at that mean.
+
+1. Each copy in turn gets the chain of one to three buffers in front of its clock pin that best meets the two bounds that only the partition's clock can move, a top register launching late at slow and capturing late at fast, and, of the chains that meet them with the flow's margin, the one that leaves the least for the second move. Until commit ``87dabd9`` one chain went in at both copies, chosen for the widest margin to all four bounds.
+2. A top register that then launches early at fast or captures early at slow gets up to three ``sg13g2_buf_1`` in front of its own clock pin, one at a time, as long as its other bounds keep the flow's margin and the paths it launches keep 0.05 ns of setup slack at the slow corner; the round's timing repair follows.
+
+The flow's margins are 0.015 ns to the fast bounds and 0.10 ns to the slow ones (section 8). The partition's mean late insertion delay at each corner comes from its views stage, which writes it beside each Liberty view; the view itself holds only its earliest and latest register.
 
 The window is narrow (``runs/chip_partition_clocks.rst`` section 2). At the fast corner the slave loop's 136 ``input_record`` registers capture from the partitions up to 0.1 ns after their means, while the earliest top launcher stands 0.03 ns after, so the partitions' clocks may move only 0.05 to 0.076 ns later. At the slow corner the ambiguity engine's ``scan_out`` launch registers, moved early for their pads, capture from the second partition 0.33 ns before its mean, which leaves 0.17 ns. A buffer moves a clock pin a little over twice as far at the slow corner as at the fast one. One ``sg13g2_buf_8`` at each copy met all four bounds on trial G, with 0.002 ns to spare on the binding one.
 
@@ -223,16 +229,20 @@ Repair                   Margin                                              Whe
 Slew and load, place     10% below the Liberty and SDC limits                ``repair_design`` in ``flow/common/place.tcl``
 Slew and load, route     10%                                                 ``repair_design`` at global route, ``flow/common/route.tcl``
 Slew and load, ECO       20%; weak drivers buffered above 90% of their       ``flow/common/eco.tcl``, ``flow/common/drivers.tcl``
-                         load limit or above 2.25 ns of slew
+                         load limit or above 2.25 ns of slew; a macro's
+                         signal input above 90% of its own slew limit gets
+                         a buffer beside the pin
 Setup                    0.05 ns at the slow corner, in every ECO round      ``repair_timing -setup_margin``
 Hold                     0.03 ns at placement, 0.05 ns after the tree, at    ``repair_timing -hold_margin``
                          global route and in every ECO round, all corners
 Removal                  0.2 ns, ECO rounds                                  ``repair_removal``
 Port register skew       0.35 ns early at most, against 0.5 ns               ``flow/chip/eco_clocks.tcl``
-Partition clock pins     widest margin to the four bounds (section 7)        ``flow/chip/eco_clocks.tcl``
+Partition clock pins     0.015 ns to the fast bounds, 0.10 ns to the slow    ``flow/chip/eco_clocks.tcl``
+                         ones (section 7): a chain at each copy's clock pin
+                         and buffers at the top registers' own clock pins
 =======================  ==================================================  ==========================================================
 
-Each ECO pass repairs on its own extraction and then routes every signal net again, so the database that sign-off reads is the one routed after the last repair. Between the last pass's extraction and sign-off's, the load of the 798 nets above 100 fF changed by a median of 0%, by at most +4.9% for 90% of them and +23.9% for 99%, and by +40% on the worst (``net8872``, 136 to 191 fF). The 90% load fraction therefore covers nine nets in ten, not every net: on the clean run of commit ``58a020a`` described in that record an ``sg13g2_inv_1`` ended at 301.8 fF against 300. Only a last pass that keeps the wires it does not touch would cover every net, and that is open. The 2.25 ns slew limit is 90% of the 2.507 ns Liberty limit of the weakest gates; an SRAM input's own limit of 0.6 ns is repaired only once it is exceeded.
+Each ECO pass repairs on its own extraction and then routes every signal net again, so the database that sign-off reads is the one routed after the last repair. Between the last pass's extraction and sign-off's, the load of the 798 nets above 100 fF changed by a median of 0%, by at most +4.9% for 90% of them and +23.9% for 99%, and by +40% on the worst (``net8872``, 136 to 191 fF). The 90% load fraction therefore covers nine nets in ten, not every net: on the clean run of commit ``58a020a`` described in that record an ``sg13g2_inv_1`` ended at 301.8 fF against 300. Only a last pass that keeps the wires it does not touch would cover every net, and that is open. The 2.25 ns slew limit is 90% of the 2.507 ns Liberty limit of the weakest gates. An SRAM input's own limit (0.5952 ns at the slow corner) was repaired only once it was exceeded, and then by a buffer beside the driver; on run D of commit ``7c11e81`` the driver was already such a buffer and the pin ended at 0.604 ns. A macro's signal input is now buffered beside the pin once it passes 90% of its own limit, the same fraction as the load.
 
 The last mbist pass of run B repaired setup to +0.254 ns as the flow reads it, and sign-off gave +0.148 ns in func and mbist. Two causes make up the 0.106 ns. On that run the flow's extraction was 12% light at the slow corner in the figures that a pass reports after its own routing, since the second extraction in one session scaled the slow corner's capacitance by 0.986 instead of 1.12, and the first one scaled the fast corner by 0.786 instead of 0.88 (``extract_corners`` in ``flow/common/detail.tcl``, since corrected; the setup repair itself read the first extraction's slow corner, which was right). And the wires of later passes move the paths: one full routing moved mbist setup from +0.389 to -0.026 ns. The 0.05 ns setup margin does not cover that, and setup closes only because the last pass of each mode repairs on the routing it inherits.
 

@@ -62,8 +62,8 @@ sdc  = ["constraints/correlator_shift.sdc"]
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
-input_ns  = [0.1, 1.5]
-output_ns = [0.0, 1.5]
+input_ns  = [0.05, 1.8]
+output_ns = [-0.05, 1.8]
 driver    = "sg13g2_buf_4"
 load_ff   = 200.0
 
@@ -71,24 +71,24 @@ load_ff   = 200.0
 [[timing.port]]
 name      = ["sample*", "slot*", "run*", "restart*", "dump_ready", "scan_in*"]
 modes     = ["func"]
-input_ns  = [0.1, 2.0]
+input_ns  = [0.05, 2.3]
 
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 2.0]
+output_ns = [-0.05, 2.3]
 
 # Configuration through the east passage
 [[timing.port]]
 name      = ["config_*"]
 modes     = ["func"]
-input_ns  = [0.1, 2.5]
+input_ns  = [0.05, 2.8]
 
 # Reset from the core synchronizer across the die
 [[timing.port]]
 name      = ["rst_n"]
 modes     = ["func"]
-input_ns  = [0.1, 3.0]
+input_ns  = [0.05, 3.3]
 
 # Scan shift at 25 MHz
 [[timing.port]]

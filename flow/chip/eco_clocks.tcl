@@ -148,38 +148,60 @@ proc delay_early_port_clocks {stage} {
 # Partition clock pins
 # ----------------------------------------------------------------------------
 
-# The partition's port budgets (correlator_func.sdc) put the top's register
-# on each path at the mean clock arrival of the partition's registers: a
-# top register may launch late or capture early by 0.5 ns at the slow
-# corner, and launch early or capture late by 0.05 ns, the partition's
-# hold margin, at the fast one (the flat timing check holds the same
-# bounds). The tree stage puts each partition's mean on the top's mean at
-# the slow corner by placement estimates; once extracted the top's
-# registers stand later. On the ECO of commit 7e1c1ce the flat timing
-# check found the u_slave_loop.input_record registers capturing up to
-# 0.100 ns after both partitions' means at the fast corner, while the
-# earliest top launcher stood 0.026 ns after g_corr[0]'s mean and the
-# ambiguity engine's scan_out launchers captured from g_corr[1] 0.332 ns
-# before its mean at the slow corner: both partitions' clocks wanted
-# 0.05 to 0.076 ns more at the fast corner, and at most 0.168 ns more at
-# the slow one.
+# The partition's port budgets (correlator_func.sdc) put the register at
+# the other end of each path at the mean clock arrival of the partition's
+# registers: it may launch late or capture early by 0.8 ns at the slow
+# corner, and launch early or capture late by 0.1 ns at the fast one (the
+# budgets' skew term and the partition's hold margin). The flat timing check holds the same four
+# bounds, and takes the registers as this hook does: every register
+# behind a data pin, the reset and the shift enable (which count for the
+# launching register only), and the other copies' registers on the scan
+# link between copies.
 #
-# On extracted parasitics, each candidate chain of cells in front of the
-# partitions' clock pins is tried in place, the same chain at every copy
-# so that the copies keep their skew to each other, and the one that
-# leaves the widest margin to all four bounds stays. The partition's
-# mean insertion delay comes from its views stage (views.tcl). Top
-# registers are those on the partition's data pins; the reset and the
-# shift enable reach every register of a copy and are left out, and so
-# are the other copies' pins, which move with this one.
-set eco_partition_hold_skew 0.05
-set eco_partition_setup_skew 0.5
+# On the clean runs of commit 7c11e81 the top registers on a copy's paths
+# spread over 0.1 ns at the fast corner, the whole width that the fast
+# bounds left before the budgets had a skew term (0.05 ns either side),
+# so that no delay of the partition's clock met both of them, and the
+# trial ECO of commit 87dabd9 found no chain with a positive margin. Two
+# moves are made here, on extracted parasitics:
+#
+# 1. Each copy's clock pin gets the chain of cells, from the list, that
+#    best meets the bounds that only the partition's clock can move
+#    (launch late at slow, capture late at fast), and among the chains
+#    that meet them by the flow's margin, the one that leaves the least
+#    to the second move. The copies are taken in turn, each with the
+#    others' chains in place, and each judged on the bounds that its
+#    clock moves: its own, and the other copy's where the scan link puts
+#    its registers at the other end. The scan link's registers stand
+#    within 0.013 ns of their copy's mean at both corners, so they are
+#    taken at that mean.
+# 2. A top register that then launches early at fast or captures early
+#    at slow gets buffers in front of its own clock pin, one at a time,
+#    while its other bounds keep the flow's margin (or what they had, if
+#    less) and the paths that it launches keep eco_retap_slack ns of
+#    setup slack at the slow corner; the round's timing repair follows.
+#
+# The flow's margins against the bounds are eco_partition_margin_fast at
+# the fast corner and eco_partition_margin_slow at the slow one. The
+# extracted round reads a little short of sign-off's flat timing, since
+# each later pass routes every net again: on run C of commit 7c11e81 the
+# flow read +0.002 ns on a fast corner 11% light and flat timing found
+# -0.015 to -0.019 ns; on trial E the functional round read the slow
+# bound at -0.014 ns and flat timing found -0.102 ns
+# (runs/chip_repeatable_flow.rst sections 7 and 11).
+set eco_partition_hold_skew 0.10
+set eco_partition_setup_skew 0.8
+set eco_partition_margin_fast 0.015
+set eco_partition_margin_slow 0.10
 set eco_partition_chains {
   {}
   {sg13g2_buf_1} {sg13g2_buf_2} {sg13g2_buf_4} {sg13g2_buf_8}
   {sg13g2_buf_1 sg13g2_buf_1} {sg13g2_buf_2 sg13g2_buf_2} {sg13g2_buf_4 sg13g2_buf_4}
   {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2}
 }
+set eco_retap_buffer sg13g2_buf_1
+set eco_retap_limit 3
+set eco_retap_slack 0.05
 
 # Mean insertion delay of the partition's registers from its clock pin
 proc partition_clock_mean {corner} {
@@ -222,71 +244,143 @@ proc clocked_by_core {pin} {
   return [expr {"clk_core" in [lmap clock [get_property $pin clocks] {get_name $clock}]}]
 }
 
-# Clock pins of the top registers that launch into a partition's data
-# pins and that capture from its outputs
+proc is_partition {cell} {
+  return [expr {[get_property $cell ref_name] eq "nanyuki_correlator"}]
+}
+
+# Mean clock arrival of a copy's registers at one corner
+proc partition_mean {partition corner} {
+  return [expr {[core_arrival [get_pins [get_full_name $partition]/clk] $corner]
+                + [partition_clock_mean $corner]}]
+}
+
+# The registers at the other end of a copy's pins, as a list of
+# {role kind object}: role launch or capture; kind top (object: a top
+# register's clock pin) or copy (object: another copy, whose registers
+# are taken at its mean)
 proc partition_neighbours {partition} {
-  set launch {}
-  set capture {}
+  set records {}
   foreach pin [get_pins -of_objects $partition] {
     set port [get_property $pin lib_pin_name]
-    if {$port in {clk rst_n scan_en}} {
+    if {$port eq "clk"} {
       continue
     }
     if {[get_property $pin direction] eq "input"} {
       foreach start [get_fanin -to $pin -flat -startpoints_only -trace_arcs enabled] {
+        if {![get_property $start is_register_clock] || ![clocked_by_core $start]} {
+          continue
+        }
         set owner [get_cells -of_objects $start]
-        if {[get_property $owner ref_name] ne "nanyuki_correlator"
-            && [get_property $start is_register_clock] && [clocked_by_core $start]} {
-          lappend launch $start
+        if {[is_partition $owner]} {
+          if {[get_full_name $owner] ne [get_full_name $partition]} {
+            lappend records [list launch copy [get_full_name $owner]]
+          }
+        } else {
+          lappend records [list launch top [get_full_name $start]]
         }
       }
-    } else {
+    } elseif {$port ni {rst_n scan_en}} {
       foreach cell [get_fanout -from $pin -flat -endpoints_only -only_cells -trace_arcs enabled] {
-        if {[get_property $cell ref_name] eq "nanyuki_correlator"} {
+        if {[is_partition $cell]} {
+          if {[get_full_name $cell] ne [get_full_name $partition]} {
+            lappend records [list capture copy [get_full_name $cell]]
+          }
           continue
         }
         foreach end [get_pins -of_objects $cell] {
           if {[get_property $end is_register_clock] && [clocked_by_core $end]} {
-            lappend capture $end
+            lappend records [list capture top [get_full_name $end]]
           }
         }
       }
     }
   }
-  if {[llength $launch] == 0 || [llength $capture] == 0} {
-    error "[get_full_name $partition]: no top register found on one side of its pins"
+  set records [lsort -unique $records]
+  if {[llength [lsearch -exact -all -index 0 $records launch]] == 0
+      || [llength [lsearch -exact -all -index 0 $records capture]] == 0} {
+    error "[get_full_name $partition]: no register found on one side of its pins"
   }
-  return [list [lsort -unique $launch] [lsort -unique $capture]]
+  return $records
 }
 
-# The least margin to the four bounds over every partition, with the
-# binding bound named
-proc partition_clock_margin {partitions neighbours} {
+# Arrival of a neighbour record's register at one corner
+proc neighbour_arrival {kind object corner} {
+  if {$kind eq "top"} {
+    return [core_arrival [get_pins $object] $corner]
+  }
+  return [partition_mean [get_cells $object] $corner]
+}
+
+# Every bound's margin, as a list of {margin bound fixable partition
+# role kind object}; fixable is 1 where a delay at the top register's own
+# clock pin raises the margin
+proc partition_bound_margins {neighbours} {
   global eco_partition_hold_skew eco_partition_setup_skew
   # Arrivals are read from the search, which a slack query brings up to
   # date after the last edit.
   sta::worst_slack -max
+  set margins {}
+  dict for {name records} $neighbours {
+    set partition [get_cells $name]
+    set mean_slow [partition_mean $partition slow]
+    set mean_fast [partition_mean $partition fast]
+    foreach record $records {
+      lassign $record role kind object
+      set slow [expr {[neighbour_arrival $kind $object slow] - $mean_slow}]
+      set fast [expr {[neighbour_arrival $kind $object fast] - $mean_fast}]
+      set top [expr {$kind eq "top"}]
+      if {$role eq "launch"} {
+        lappend margins [list [expr {$eco_partition_setup_skew - $slow}] "launch late at slow" 0 $name {*}$record]
+        lappend margins [list [expr {$eco_partition_hold_skew + $fast}] "launch early at fast" $top $name {*}$record]
+      } else {
+        lappend margins [list [expr {$eco_partition_setup_skew + $slow}] "capture early at slow" $top $name {*}$record]
+        lappend margins [list [expr {$eco_partition_hold_skew - $fast}] "capture late at fast" 0 $name {*}$record]
+      }
+    }
+  }
+  return $margins
+}
+
+# A bound's margin less the flow's margin for its corner
+proc bound_excess {margin} {
+  global eco_partition_margin_fast eco_partition_margin_slow
+  set bound [lindex $margin 1]
+  return [expr {[lindex $margin 0]
+                - ([string match "*fast" $bound] ? $eco_partition_margin_fast : $eco_partition_margin_slow)}]
+}
+
+# The least excess over a list of margins, with the binding one, or
+# {1e9 {}} for none
+proc least_excess {margins} {
+  set worst 1e9
+  set where {}
+  foreach margin $margins {
+    set excess [bound_excess $margin]
+    if {$excess < $worst} {
+      set worst $excess
+      set where $margin
+    }
+  }
+  return [list $worst $where]
+}
+
+proc describe_margin {margin} {
+  if {[llength $margin] == 0} {
+    return "none"
+  }
+  lassign $margin value bound fixable partition role kind object
+  return [format "%s %s %.3f, %s %s" $partition $bound $value $kind $object]
+}
+
+# The least raw margin to the four bounds over every partition, as the
+# flat timing check would judge it, with the binding bound named
+proc partition_clock_margin {neighbours} {
   set worst 1e9
   set where ""
-  foreach partition $partitions {
-    set clock_pin [get_pins [get_full_name $partition]/clk]
-    set mean_slow [expr {[core_arrival $clock_pin slow] + [partition_clock_mean slow]}]
-    set mean_fast [expr {[core_arrival $clock_pin fast] + [partition_clock_mean fast]}]
-    lassign [dict get $neighbours [get_full_name $partition]] launch capture
-    set margins {}
-    foreach pin $launch {
-      lappend margins [list [expr {$eco_partition_setup_skew - ([core_arrival $pin slow] - $mean_slow)}] "launch late at slow"]
-      lappend margins [list [expr {$eco_partition_hold_skew + ([core_arrival $pin fast] - $mean_fast)}] "launch early at fast"]
-    }
-    foreach pin $capture {
-      lappend margins [list [expr {$eco_partition_setup_skew + ([core_arrival $pin slow] - $mean_slow)}] "capture early at slow"]
-      lappend margins [list [expr {$eco_partition_hold_skew - ([core_arrival $pin fast] - $mean_fast)}] "capture late at fast"]
-    }
-    foreach margin $margins {
-      if {[lindex $margin 0] < $worst} {
-        set worst [lindex $margin 0]
-        set where "[get_full_name $partition] [lindex $margin 1]"
-      }
+  foreach margin [partition_bound_margins $neighbours] {
+    if {[lindex $margin 0] < $worst} {
+      set worst [lindex $margin 0]
+      set where [describe_margin $margin]
     }
   }
   return [list $worst $where]
@@ -302,44 +396,160 @@ proc net_driver {net} {
   return ""
 }
 
-# Puts a chain of cells in front of each partition's clock pin, beside the
+# Puts a chain of cells in front of one copy's clock pin, beside the
 # pin's driver; returns what undo_partition_chain needs
-proc insert_partition_chain {partitions chain label} {
-  set inserted {}
-  set count 0
-  foreach partition $partitions {
-    set iterm [[sta::sta_to_db_inst $partition] findITerm clk]
-    set feed [$iterm getNet]
-    set driver [net_driver $feed]
-    if {$driver eq ""} {
-      error "[get_full_name $partition]/clk: its net has no driver"
-    }
-    lassign [$driver getAvgXY] found x y
-    set buffers {}
-    foreach master $chain {
-      lappend buffers [buffer_at_pin $iterm [[ord::get_db] findMaster $master] \
-                         ${label}_[incr count] $x $y]
-    }
-    lappend inserted [list $iterm $feed $buffers]
+proc insert_partition_chain {partition chain label} {
+  set iterm [[sta::sta_to_db_inst $partition] findITerm clk]
+  set feed [$iterm getNet]
+  set driver [net_driver $feed]
+  if {$driver eq ""} {
+    error "[get_full_name $partition]/clk: its net has no driver"
   }
-  return $inserted
+  lassign [$driver getAvgXY] found x y
+  set buffers {}
+  set count 0
+  foreach master $chain {
+    lappend buffers [buffer_at_pin $iterm [[ord::get_db] findMaster $master] \
+                       ${label}_[incr count] $x $y]
+  }
+  return [list $iterm $feed $buffers]
 }
 
-proc undo_partition_chain {inserted} {
-  foreach record $inserted {
-    lassign $record iterm feed buffers
-    $iterm disconnect
-    foreach buffer [lreverse $buffers] {
-      set out [[$buffer findITerm X] getNet]
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $out
-    }
-    $iterm connect $feed
+proc undo_partition_chain {record} {
+  lassign $record iterm feed buffers
+  $iterm disconnect
+  foreach buffer [lreverse $buffers] {
+    set out [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out
   }
+  $iterm connect $feed
+}
+
+# The margins that a copy's clock moves: its own bounds, and the other
+# copies' bounds where its registers are at the other end
+proc chain_margins {margins name} {
+  set moved {}
+  foreach margin $margins {
+    lassign $margin value bound fixable partition role kind object
+    if {$partition eq $name || ($kind eq "copy" && $object eq $name)} {
+      lappend moved $margin
+    }
+  }
+  return $moved
+}
+
+# Step 1: a chain at each copy's clock pin
+proc choose_partition_chains {stage partitions neighbours} {
+  global eco_partition_chains
+  set index 0
+  foreach partition $partitions {
+    set name [get_full_name $partition]
+    incr index
+    set best_chain {}
+    set best_key {}
+    set trial 0
+    foreach chain $eco_partition_chains {
+      set record [insert_partition_chain $partition $chain ${stage}_partition_trial_${index}_[incr trial]]
+      set margins [chain_margins [partition_bound_margins $neighbours] $name]
+      set fixed [least_excess [lsearch -exact -all -inline -index 2 $margins 0]]
+      set movable [least_excess [lsearch -exact -all -inline -index 2 $margins 1]]
+      undo_partition_chain $record
+      set fixed_excess [lindex $fixed 0]
+      set movable_excess [lindex $movable 0]
+      puts [format "%s partition_chain %s {%s} fixed %+.3f (%s) movable %+.3f (%s)" \
+              $stage $name $chain $fixed_excess [describe_margin [lindex $fixed 1]] \
+              $movable_excess [describe_margin [lindex $movable 1]]]
+      # Chains that meet the fixed bounds rank above those that don't;
+      # among them the larger movable excess, and among the others the
+      # larger fixed excess, wins. A chain must do 2 ps better than the
+      # one before it in the list to be preferred.
+      set key [expr {$fixed_excess >= 0 ? [list 1 $movable_excess] : [list 0 $fixed_excess]}]
+      if {$best_key eq ""
+          || [lindex $key 0] > [lindex $best_key 0]
+          || ([lindex $key 0] == [lindex $best_key 0]
+              && [lindex $key 1] > [lindex $best_key 1] + 0.002)} {
+        set best_key $key
+        set best_chain $chain
+      }
+    }
+    if {[llength $best_chain] > 0} {
+      lassign [insert_partition_chain $partition $best_chain ${stage}_partition_clock_$index] \
+        iterm feed buffers
+      foreach buffer $buffers {
+        $buffer setDoNotTouch 1
+      }
+    }
+    puts "$stage partition_chain $name kept {$best_chain}"
+  }
+}
+
+# Worst setup slack at the slow corner of the paths that a register
+# launches, or 1e9 for none
+proc launched_slack {pin} {
+  set worst 1e9
+  foreach path [find_timing_paths -from $pin -path_delay max -scenes slow \
+                  -group_path_count 16 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+# Step 2: delays at the top registers' own clock pins
+proc retap_partition_neighbours {stage neighbours} {
+  global eco_retap_buffer eco_retap_limit eco_retap_slack
+  set margins [partition_bound_margins $neighbours]
+  set short {}
+  foreach margin $margins {
+    if {[lindex $margin 2] && [bound_excess $margin] < 0} {
+      lappend short [lindex $margin 6]
+    }
+  }
+  set inserted 0
+  set refused 0
+  foreach pin_name [lsort -unique $short] {
+    set pin [get_pins $pin_name]
+    set count 0
+    while {$count < $eco_retap_limit} {
+      set own [lsearch -exact -all -inline -index 6 [partition_bound_margins $neighbours] $pin_name]
+      set movable [lsearch -exact -all -inline -index 2 $own 1]
+      if {[lindex [least_excess $movable] 0] >= 0} {
+        break
+      }
+      set fixed [lsearch -exact -all -inline -index 2 $own 0]
+      set fixed_before [lindex [least_excess $fixed] 0]
+      set iterm [sta::sta_to_db_pin $pin]
+      set feed [$iterm getNet]
+      lassign [$iterm getAvgXY] found x y
+      set buffer [buffer_at_pin $iterm [[ord::get_db] findMaster $eco_retap_buffer] \
+                    ${stage}_retap_${inserted} $x $y]
+      set clock_net [$iterm getNet]
+      set own [lsearch -exact -all -inline -index 6 [partition_bound_margins $neighbours] $pin_name]
+      set fixed_after [lindex [least_excess [lsearch -exact -all -inline -index 2 $own 0]] 0]
+      set slack [launched_slack $pin]
+      if {$fixed_after < min(0.0, $fixed_before) || $slack < $eco_retap_slack} {
+        $iterm disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $clock_net
+        $iterm connect $feed
+        puts [format "%s retap %s refused: other bound %+.3f, launched setup slack %.3f" \
+                $stage $pin_name $fixed_after $slack]
+        incr refused
+        break
+      }
+      $buffer setDoNotTouch 1
+      incr inserted
+      incr count
+    }
+    set own [lsearch -exact -all -inline -index 6 [partition_bound_margins $neighbours] $pin_name]
+    lassign [least_excess $own] excess where
+    puts [format "%s retap %s %d buffers, least excess %+.3f (%s)" $stage $pin_name $count \
+            $excess [describe_margin $where]]
+  }
+  puts "$stage retap_buffers $inserted refused $refused"
 }
 
 proc centre_partition_clocks {stage} {
-  global eco_partition_chains
   set partitions [get_cells -filter "ref_name == nanyuki_correlator" *]
   if {[llength $partitions] == 0} {
     error "no nanyuki_correlator instance"
@@ -348,34 +558,12 @@ proc centre_partition_clocks {stage} {
   foreach partition $partitions {
     dict set neighbours [get_full_name $partition] [partition_neighbours $partition]
   }
-
-  lassign [partition_clock_margin $partitions $neighbours] best_margin where
-  puts [format "%s partition_clock margin %.3f (%s) as built" $stage $best_margin $where]
-  set best_chain {}
-  set trial 0
-  foreach chain $eco_partition_chains {
-    if {[llength $chain] == 0} {
-      continue
-    }
-    set inserted [insert_partition_chain $partitions $chain ${stage}_partition_trial_[incr trial]]
-    lassign [partition_clock_margin $partitions $neighbours] margin where
-    puts [format "%s partition_clock margin %.3f (%s) with {%s}" $stage $margin $where $chain]
-    undo_partition_chain $inserted
-    # A chain must do 5 ps better than the tree as built to be put in.
-    if {$margin > $best_margin + ([llength $best_chain] ? 0 : 0.005)} {
-      set best_margin $margin
-      set best_chain $chain
-    }
-  }
-  if {[llength $best_chain] > 0} {
-    foreach record [insert_partition_chain $partitions $best_chain ${stage}_partition_clock] {
-      foreach buffer [lindex $record 2] {
-        $buffer setDoNotTouch 1
-      }
-    }
-  }
-  lassign [partition_clock_margin $partitions $neighbours] margin where
-  puts [format "%s partition_clock kept {%s}, margin %.3f (%s)" $stage $best_chain $margin $where]
+  lassign [partition_clock_margin $neighbours] margin where
+  puts [format "%s partition_clock margin %.3f (%s) as built" $stage $margin $where]
+  choose_partition_chains $stage $partitions $neighbours
+  retap_partition_neighbours $stage $neighbours
+  lassign [partition_clock_margin $neighbours] margin where
+  puts [format "%s partition_clock margin %.3f (%s) after chains and taps" $stage $margin $where]
   global_connect
 }
 
@@ -402,7 +590,7 @@ proc eco_level_pending {mode} {
   foreach partition $partitions {
     dict set neighbours [get_full_name $partition] [partition_neighbours $partition]
   }
-  if {[lindex [partition_clock_margin $partitions $neighbours] 0] < 0} {
+  if {[lindex [least_excess [partition_bound_margins $neighbours]] 0] < 0} {
     incr early
   }
   return $early

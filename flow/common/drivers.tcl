@@ -26,9 +26,31 @@
 # the last pass routes every net again after its own repair: on the clean
 # run of commit 58a020a an sg13g2_inv_1 that no pass had listed drove
 # 301.8 fF in sign-off, against 300.
+#
+# A macro's input pin can have its own slew limit well below that design
+# limit (the SRAMs' 0.5952 ns at the slow corner). On run D of commit
+# 7c11e81 one SRAM address pin came out at 0.604 ns in sign-off, driven
+# over a long net by a buffer that this pass had already put in, so a
+# buffer beside the driver would not have helped. A macro input over
+# buffer_macro_slew_fraction of its own limit gets a buffer beside the
+# pin instead, which drives only the pin; the long net then ends at the
+# buffer's input, under the design limit.
 set ::buffer_slew_limit 2.25
 set ::buffer_load_fraction 0.9
+set ::buffer_macro_slew_fraction 0.9
 set ::buffer_report_count 4000
+
+# Signal input pin of a block (macro) instance, not a pad's; clock pins
+# are the tree's
+proc macro_input_pin {pin} {
+  if {[get_property $pin direction] ne "input"} {
+    return 0
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  return [expr {[[[$iterm getInst] getMaster] isBlock] && $net ne "NULL"
+                && [$net getSigType] eq "SIGNAL"}]
+}
 
 proc buffer_weak_drivers {stage master_name} {
   set_max_transition $::buffer_slew_limit [current_design]
@@ -36,6 +58,7 @@ proc buffer_weak_drivers {stage master_name} {
   report_check_types -max_slew -max_capacitance -max_count $::buffer_report_count -digits 4
   set text [utl::teeStringEnd]
   set drivers {}
+  set macro_pins {}
   set section ""
   set loads_listed 0
   set last_load_listed 0
@@ -54,11 +77,14 @@ proc buffer_weak_drivers {stage master_name} {
     } else {
       set over [expr {$state eq "VIOLATED"}]
     }
-    if {!$over} {
+    set pin [get_pins -quiet $name]
+    if {$section eq "max slew" && $pin ne "" && [macro_input_pin $pin]} {
+      if {$value > $::buffer_macro_slew_fraction * $limit} {
+        lappend macro_pins $name
+      }
       continue
     }
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
+    if {!$over || $pin eq ""} {
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
@@ -93,6 +119,18 @@ proc buffer_weak_drivers {stage master_name} {
     incr index
   }
   puts "$stage weak_driver_buffers $index"
+
+  set index 0
+  foreach name [lsort -unique $macro_pins] {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    lassign [$iterm getAvgXY] found x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    buffer_at_pin $iterm $master ${stage}_macro_pin_$index $x $y
+    puts "$stage macro_pin_buffer $name"
+    incr index
+  }
+  puts "$stage macro_pin_buffers $index"
 }
 
 # A buffer at (x, y), in DBU, takes the pin's place on its net, and the pin

@@ -214,16 +214,17 @@ report_checks -path_delay $check -group_path_count 5 -format full_clock_expanded
 # Every input and output budget in correlator_func.sdc counts from the
 # mean clock arrival at the partition's registers, and so puts the top's
 # register on the path at that mean. Each budget is the register's delay
-# and the wire, plus 0.5 ns for the top's placement. A top register that
-# launches late or captures early takes its skew from that 0.5 ns, so the
-# budgets allow 0.5 ns of it at the slow corner. The minimum budgets carry
-# no term for skew. The partition's hold was repaired with a margin of
-# 0.05 ns, so a top register may launch early or capture late by that much
-# at the fast corner. The shift budgets are the tester's and are not judged.
+# and the wire, plus 0.5 ns for the top's placement and 0.3 ns for the
+# top's clock skew. A top register that launches late or captures early
+# takes its skew from those 0.8 ns, so the budgets allow 0.8 ns of it at
+# the slow corner. The minimum budgets carry 0.05 ns for the top's clock
+# skew, and the partition's hold was repaired with a margin of 0.05 ns, so
+# a top register may launch early or capture late by 0.1 ns at the fast
+# corner. The shift budgets are the tester's and are not judged.
 set core_clock clk_core
 set budget_modes {func mbist}
-set setup_skew_allowed 0.5
-set hold_skew_allowed 0.05
+set setup_skew_allowed 0.8
+set hold_skew_allowed 0.10
 set partition_clock_pin clk
 
 # The reset and the shift enable reach every register of the copy, so they
@@ -277,13 +278,26 @@ proc clock_pins_of {instances} {
   return $pins
 }
 
+# Count, earliest and latest offset from the reference, and the pins that
+# stand earliest and latest
 proc spread {pins reference} {
   if {[llength $pins] == 0} {
-    return {0 - -}
+    return {0 - - - -}
   }
-  set offsets [lmap pin $pins {expr {[arrival $pin] - $reference}}]
-  return [list [llength $pins] [format %.3f [tcl::mathfunc::min {*}$offsets]] \
-            [format %.3f [tcl::mathfunc::max {*}$offsets]]]
+  set early ""
+  set late ""
+  foreach pin $pins {
+    set offset [expr {[arrival $pin] - $reference}]
+    if {$early eq "" || $offset < $early} {
+      set early $offset
+      set early_pin [get_full_name $pin]
+    }
+    if {$late eq "" || $offset > $late} {
+      set late $offset
+      set late_pin [get_full_name $pin]
+    }
+  }
+  return [list [llength $pins] [format %.3f $early] [format %.3f $late] $early_pin $late_pin]
 }
 
 proc mean {values} {
@@ -372,14 +386,18 @@ foreach copy $copies {
   }
   set behind [lsort -unique $behind]
 
-  lassign [spread $launch $copy_mean] launch_count launch_early launch_late
-  lassign [spread $capture $copy_mean] capture_count capture_early capture_late
+  lassign [spread $launch $copy_mean] launch_count launch_early launch_late \
+    launch_early_pin launch_late_pin
+  lassign [spread $capture $copy_mean] capture_count capture_early capture_late \
+    capture_early_pin capture_late_pin
   lassign [spread $behind $copy_mean] behind_count behind_early behind_late
   puts [format "flat_skew %s %s %s %.3f %.3f %d %s %s %d %s %s %d %s %s" $mode $corner $name \
     $copy_mean [expr {$own_mean - $copy_mean}] \
     $launch_count $launch_early $launch_late \
     $capture_count $capture_early $capture_late \
     $behind_count $behind_early $behind_late]
+  puts [format "flat_skew_pins %s %s %s launch %s %s capture %s %s" $mode $corner $name \
+    $launch_early_pin $launch_late_pin $capture_early_pin $capture_late_pin]
 
   if {$launch_count == 0 || $capture_count == 0 || $behind_count == 0} {
     fail "$name: no registers found on one side of its pins"
