@@ -168,8 +168,9 @@ proc delay_early_port_clocks {stage} {
 # 1. Each copy's clock pin gets the chain of cells, from the list, that
 #    best meets the bounds that only the partition's clock can move
 #    (launch late at slow, capture late at fast), and among the chains
-#    that meet them by the flow's margin, the one that leaves the least
-#    to the second move. The copies are taken in turn, each with the
+#    that meet them by the flow's margin, the one with the largest least
+#    margin over all four bounds, which leaves the least to the second
+#    move. The copies are taken in turn, each with the
 #    others' chains in place, and each judged on the bounds that its
 #    clock moves: its own, and the other copy's where the scan link puts
 #    its registers at the other end. The scan link's registers stand
@@ -460,11 +461,12 @@ proc choose_partition_chains {stage partitions neighbours} {
       puts [format "%s partition_chain %s {%s} fixed %+.3f (%s) movable %+.3f (%s)" \
               $stage $name $chain $fixed_excess [describe_margin [lindex $fixed 1]] \
               $movable_excess [describe_margin [lindex $movable 1]]]
-      # Chains that meet the fixed bounds rank above those that don't;
-      # among them the larger movable excess, and among the others the
-      # larger fixed excess, wins. A chain must do 2 ps better than the
-      # one before it in the list to be preferred.
-      set key [expr {$fixed_excess >= 0 ? [list 1 $movable_excess] : [list 0 $fixed_excess]}]
+      # Chains that meet the fixed bounds rank above those that don't.
+      # Among them the larger least excess over all the bounds wins, and
+      # among the others the larger fixed excess. A chain must do 2 ps
+      # better than the one before it in the list to be preferred.
+      set key [expr {$fixed_excess >= 0 ? [list 1 [expr {min($fixed_excess, $movable_excess)}]]
+                                         : [list 0 $fixed_excess]}]
       if {$best_key eq ""
           || [lindex $key 0] > [lindex $best_key 0]
           || ([lindex $key 0] == [lindex $best_key 0]
