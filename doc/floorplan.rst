@@ -203,16 +203,16 @@ Partition clock pins                               The partition's mean on the t
                                                                                                           buffers at early top registers
 =================================================  =====================================================  ==========================================
 
-The partition's port budgets (``constraints/correlator_func.sdc``) count from the mean clock arrival at the partition's registers, and so put the top's register on each path at that mean. A top register may launch late or capture early by 0.5 ns at the slow corner, the placement allowance in each budget, and may launch early or capture late by 0.05 ns at the fast corner, the hold margin that the partition was repaired with. ``make check-flat-timing`` judges the four bounds on the flat chip. The tree stage places each partition clock pin by placement estimates, and the routed top stands later than those: on the clean run of commit ``e60fac3`` the mean at the top's registers was 2.066 ns (slow) at the tree stage and 2.341 ns in flat timing after the ECO of commit ``7e1c1ce``, with both partitions' means 0.13 to 0.14 ns before it.
+The partition's port budgets (``constraints/correlator_func.sdc``) count from the mean clock arrival at the partition's registers, and so put the top's register on each path at that mean. A top register may launch late or capture early by 0.8 ns at the slow corner, the allowances for the top's placement (0.5 ns) and clock skew (0.3 ns) in each budget, and may launch early or capture late by 0.1 ns at the fast corner, the skew allowance of the minimum budgets (0.05 ns) and the hold margin that the partition was repaired with (0.05 ns). Until commit ``8f2e320`` the budgets had no skew term, and the fast bounds left 0.05 ns either side of the mean while the top registers on a copy's paths spread over 0.1 ns (``runs/chip_repeatable_flow.rst`` section 7). ``make check-flat-timing`` judges the four bounds on the flat chip. The tree stage places each partition clock pin by placement estimates, and the routed top stands later than those: on the clean run of commit ``e60fac3`` the mean at the top's registers was 2.066 ns (slow) at the tree stage and 2.341 ns in flat timing after the ECO of commit ``7e1c1ce``, with both partitions' means 0.13 to 0.14 ns before it.
 
-The ECO stage's mbist and functional rounds therefore move both sides on extracted parasitics (``flow/chip/eco_clocks.tcl``), taking the registers at the other end of each copy's pins as the flat check takes them: every register behind a data pin, the launching registers of the reset and the shift enable, and the other copy's registers on the scan link between the copies. The scan link's registers stand within 0.013 ns of their copy's mean at both corners (the correlator's final database of the clean run of this section's record), so the hook takes them at that mean.
+The ECO stage's mbist and functional rounds therefore move both sides on extracted parasitics (``flow/chip/eco_clocks.tcl``), taking the registers at the other end of each copy's pins as the flat check takes them: every register behind a data pin, the launching registers of the reset and the shift enable, and the other copy's registers on the scan link between the copies. The scan link's registers stand within 0.013 ns of their copy's mean at both corners (the correlator's views of run P, ``runs/chip_repeatable_flow.rst`` section 12), so the hook takes them at that mean.
 
-1. Each copy in turn gets the chain of one to three buffers in front of its clock pin that best meets the two bounds that only the partition's clock can move, a top register launching late at slow and capturing late at fast, and, of the chains that meet them with the flow's margin, the one that leaves the least for the second move. Until commit ``87dabd9`` one chain went in at both copies, chosen for the widest margin to all four bounds.
+1. Each copy in turn gets the chain of one to three buffers in front of its clock pin that best meets the two bounds that only the partition's clock can move, a top register launching late at slow and capturing late at fast, and, of the chains that meet them with the flow's margin, the one with the largest least margin over all four bounds. Until commit ``87dabd9`` one chain went in at both copies, chosen for the widest margin to all four bounds.
 2. A top register that then launches early at fast or captures early at slow gets up to three ``sg13g2_buf_1`` in front of its own clock pin, one at a time, as long as its other bounds keep the flow's margin and the paths it launches keep 0.05 ns of setup slack at the slow corner; the round's timing repair follows.
 
 The flow's margins are 0.015 ns to the fast bounds and 0.10 ns to the slow ones (section 8). The partition's mean late insertion delay at each corner comes from its views stage, which writes it beside each Liberty view; the view itself holds only its earliest and latest register.
 
-The window is narrow (``runs/chip_partition_clocks.rst`` section 2). At the fast corner the slave loop's 136 ``input_record`` registers capture from the partitions up to 0.1 ns after their means, while the earliest top launcher stands 0.03 ns after, so the partitions' clocks may move only 0.05 to 0.076 ns later. At the slow corner the ambiguity engine's ``scan_out`` launch registers, moved early for their pads, capture from the second partition 0.33 ns before its mean, which leaves 0.17 ns. A buffer moves a clock pin a little over twice as far at the slow corner as at the fast one. One ``sg13g2_buf_8`` at each copy met all four bounds on trial G, with 0.002 ns to spare on the binding one.
+Without the skew terms the window was narrow (``runs/chip_partition_clocks.rst`` section 2). At the fast corner the slave loop's 136 ``input_record`` registers capture from the partitions up to 0.1 ns after their means, while the earliest top launcher stood 0.03 ns after, so the partitions' clocks could move only 0.05 to 0.076 ns later, and at the slow corner the ambiguity engine's ``scan_out`` launch registers, moved early for their pads, capture from the second partition 0.33 ns before its mean. A buffer moves a clock pin a little over twice as far at the slow corner as at the fast one. No chain kept a margin through the later passes. With the skew terms, the chains that the mbist round of run P tried left up to 0.032 ns over the flow's margin on the bounds that only the partition clock moves, with 0.069 ns on the others (``runs/chip_repeatable_flow.rst`` section 12).
 
 Each ECO round times only its own mode, and every round routes each net again. The clock moves of the mbist and functional rounds come after the shift round has repaired shift hold, and the shift hold of the inputs against their 0 ns budget moves with them. The last shift pass (``ECO_PASS=last``) therefore repairs the shift hold of every synchronous input, with buffers only, in steps of about 0.04 ns at the fast corner, so that the input paths' functional setup keeps its slack; ``rst_n`` and ``spi_cs_n``, the asynchronous clears, are left out.
 

@@ -221,3 +221,29 @@ The final database of trial E (``make check-flat-timing`` on it) met flat setup 
    func   fast  FAIL g_corr[0].u_corr: a top register launches 0.074 ns before the partition's mean, 0.05 allowed
 
 Sign-off was not run on trial E. The trial confirms the reading of section 7: the flat skew bounds need a structural change to the partition clocks or to the top registers on the partitions' paths, not a better choice among the chains.
+
+12. Skew terms in the partition budgets
+=======================================
+
+The partition skew bounds of flat timing came from the correlator's port budgets, which count from the mean clock arrival at the partition's registers. The maximum budgets carried 0.5 ns for the top's placement and the minimum budgets nothing, so a top register on a copy's paths could stand only 0.05 ns either side of the partition's mean at the fast corner, the partition's hold margin. The top's tree spreads those registers over about 0.1 ns at the fast corner (section 7), so no clock delay at the copies met both fast bounds. Commit ``8f2e320`` gives the budgets a term for the top's clock skew, 0.3 ns on every maximum budget and 0.05 ns off every minimum one (``constraints/correlator_func.sdc``, and the port entries of ``signoff/correlator.toml``). The partition must then meet tighter budgets, and the bounds become 0.8 ns at the slow corner and 0.1 ns at the fast one, in the flat timing check and in the ECO hook alike.
+
+The same commit changes how the ECO hook moves the clocks (``flow/chip/eco_clocks.tcl``, ``doc/floorplan.rst`` section 7). It takes the registers at the other end of each copy's pins as the flat check does, the reset synchronizer's and the other copy's scan link registers included, which the hook had left out. Each copy gets its own chain, chosen on the bounds that only the partition's clock moves, and a top register that launches early at fast or captures early at slow can get buffers at its own clock pin. Commit ``44594e3`` chooses among the chains that meet those bounds the one with the largest least margin over all four. The flow's margins are 0.015 ns at the fast corner and 0.10 ns at the slow one. The weak-driver pass now buffers a macro's signal input beside the pin once its slew passes 90% of the pin's own limit (``flow/common/drivers.tcl``).
+
+Run P was a clean ``make signoff`` of commit ``6983e19`` started at 20:41 UTC, into whose checkout the hook, the weak-driver pass and the flat check of commit ``8f2e320`` were copied before its chip ECO stage began; the ECO's functional round read the hook of ``44594e3``. Its correlator kept the budgets without skew terms, so its flat figures below are judged against the earlier bounds, and sign-off was stopped once the chip's GDS was written. Its mbist round read::
+
+   eco_mbist partition_clock margin -0.028 (g_corr[1].u_corr capture late at fast -0.028, ...) as built
+   eco_mbist partition_chain g_corr[1].u_corr {sg13g2_buf_2} fixed +0.032 ... movable +0.069 ...
+   eco_mbist partition_chain g_corr[1].u_corr {sg13g2_buf_8} fixed +0.003 ... movable +0.098 ...
+   eco_mbist partition_chain g_corr[1].u_corr kept {sg13g2_buf_8}
+   eco_mbist macro_pin_buffers 2
+
+That round still preferred the movable margin once the fixed bounds were met, and kept the chain with 0.003 ns over the flow's margin; commit ``44594e3`` would keep ``sg13g2_buf_2`` there. The functional round added ``sg13g2_buf_8`` at the second copy only and read a least margin of 0.041 ns against the 0.1 ns bound. No top register needed a buffer of its own on this run. The weak-driver pass buffered ten SRAM inputs beside the pin: seven in the shift round, two in mbist and one in func, among them ``u_slave_dump`` ``A_BIST_ADDR[2]``, the pin that ended at 0.604 ns on run D.
+
+``make check-flat-timing`` on run P's final databases, at four threads::
+
+   func   slow  setup  +0.167   FAIL g_corr[1].u_corr: a top register captures 0.552 ns before the partition's mean, 0.5 allowed
+   func   fast  hold   +0.061   FAIL g_corr[0].u_corr: a top register captures 0.066 ns after the partition's mean, 0.05 allowed
+   shift  slow  setup  +1.053   PASS
+   shift  fast  hold   +0.039   PASS
+
+Against the bounds of commit ``8f2e320`` these stand 0.248 ns and 0.034 ns inside. The binding registers were ``u_ambiguity_engine.score_word[55]`` (a ``scan_out`` launch register, moved early for its pad) at slow and ``u_slave_loop.input_record[215]`` at fast. The flow's last reading of that fast bound was 0.059 ns after the mean, 0.007 ns short of flat timing, within the 0.015 ns margin. Flat setup equalled the last mbist pass's +0.167 ns.
