@@ -8,6 +8,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include flow/checks.mk
 include flow/chip/gds.mk
+include flow/chip/eco_result_clear.mk
 
 .PHONY: ci ci-flow chip-early model units fourstate fourstate-netlist scan-shift bench function \
         signoff handoff eco-copy eco-bench eco-units

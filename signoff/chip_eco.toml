@@ -47,3 +47,115 @@ name = "nanyuki_correlator"
 lef  = "$partition/nanyuki_correlator.lef"
 gds  = "$partition/final.gds"
 lib  = { slow = "$partition/nanyuki_correlator_slow.lib", typical = "$partition/nanyuki_correlator_typ.lib", fast = "$partition/nanyuki_correlator_fast.lib" }
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/chip_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/chip_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/chip_mbist.sdc"]
+
+# ============================================================================
+# Pads
+# ============================================================================
+
+# Output pads drive the board's 10 pF, beyond their Liberty limits of 2.1 pF
+# and 1.2 ns, though their tables reach it
+[[timing.macro_pin]]
+name   = ["u_pad_fe_a_clk.u_pad/pad", "u_pad_fe_b_clk.u_pad/pad",
+          "u_pad_irq.u_pad/pad", "u_pad_epoch.u_pad/pad",
+          "u_pad_spi_miso.u_pad/pad", "u_pad_bist_pass.u_pad/pad",
+          "u_pad_bist_fail.u_pad/pad", "u_pad_scan_out0.u_pad/pad",
+          "u_pad_scan_out1.u_pad/pad", "u_pad_scan_out2.u_pad/pad",
+          "u_pad_scan_out3.u_pad/pad"]
+reason = "a board load of 10 pF on each output pad, inside the pad's own delay and slew tables"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# Each chain's end moves from the last partition to a top flop beside its
+# pad, so scan_out is rewired as well, and the first partition's scan
+# inputs now come from the top's segments instead of the pads.
+[[inserted]]
+hold   = { scan_en = 0, "g_corr*/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops at the floorplan and stitched after global placement"
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+# A completed SPI command crosses into clk_core as a toggle, and read data
+# returns with a ready toggle (NANYUKI-HDG Design Specification, section 4)
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_spi_slave.request_toggle", "u_spi_slave.ready_toggle"]
+reason = "request and ready toggles, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["host_cmd_addr", "host_cmd_wdata", "host_cmd_write"]
+reason = "command, address and data held in clk_spi from before the request toggle until after it is synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_spi_slave.read_data"]
+to     = ["u_spi_slave.shift_reg"]
+reason = "read data held in clk_core; the MISO shift register loads it only after the ready toggle is synchronized"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "mbist"]
+reason = "asynchronous reset, released through the core reset synchronizer"
+
+# The SPI domain's registers that hold a crossing take the core reset
+# without a synchronizer of their own, since SCLK runs only inside frames.
+[[crossing]]
+scheme = "other"
+from   = ["u_reset_sync.stage2"]
+reason = "core reset into the clk_spi registers; SCLK is stopped while it releases, and the release is timed as a recovery check"
+
+# ============================================================================
+# Frozen layout
+# ============================================================================
+
+# The ECO starts from the frozen flow's final database. It adds one gate
+# beside the release register, on sites whose fill it takes, and reroutes
+# only the nets whose pins changed. Added cells and fill break none of the
+# kept kinds, so nothing is excepted.
+[frozen]
+start = "build/chip/final.odb"
+keep  = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+# The gate, its three inputs, its output, and the old release net
+[[goal]]
+figure = "cells_added"
+max    = 1
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 5
