@@ -47,4 +47,34 @@ Cycle  Case                    Frozen design                              After 
 7,190  ``result_clear_after``  ``RESULT`` 0, map released                 Same
 =====  ======================  =========================================  =========================================
 
-On the copy every chip testbench run passes, ``requests`` with ``result_clear_last`` among its cases, and every unit testbench passes. ``mbist_reset`` fails on both RTL versions, because the table macro model stops the run at a core reset that drops the BIST enable in the cycle after a BIST access. It is not part of the ``requests`` run and is run alone with ``+test=mbist_reset``. The layout part of the ECO and its sign-off configuration's ``[frozen]`` table wait for the ECO database.
+On the copy every chip testbench run passes, ``requests`` with ``result_clear_last`` among its cases, and every unit testbench passes. ``mbist_reset`` fails on both RTL versions, because the table macro model stops the run at a core reset that drops the BIST enable in the cycle after a BIST access. It is not part of the ``requests`` run and is run alone with ``+test=mbist_reset``.
+
+5. Layout
+=========
+
+``make chip-eco`` changes the frozen chip's final database, ``build/chip/final.odb``, which make first builds from the frozen scripts if it is missing or stale. It writes ``build/chip_eco/`` with ``eco.odb``, the final database, DEF, netlists and SPEF of ``flow/common/final.tcl``, and ``chip.gds`` with seal ring and fill from the rules of ``flow/chip/gds.mk``. The database of another build is given as ``ECO_START=FILE``. ``build/chip_eco/synth.v``, the netlist that equivalence compares against, is a synthesis of the patched copy by ``flow/common/synth.tcl``.
+
+The release strobe's flop is named ``eng_release`` after the top-level net that it drives. The stage follows its data input back through buffers to the gate that forms the release, and takes as the term to replace the gate input that comes from the ``eng_published`` flop through one inverter. That gate also drives the next state of ``IRQ_STATUS`` bit 0, so it stays, and a copy of it with that input on the ``irq_status[0]`` flop drives the release flop alone. The patched RTL synthesizes to the same structure, a three-input AND of the ``IRQ_STATUS`` write decode, ``host_cmd_wdata[0]`` and ``irq_status[0]``.
+
+The change is made in the following steps, in one OpenROAD session (``flow/chip/eco_result_clear.tcl``).
+
+====  ===========================================================================
+Step  Action
+====  ===========================================================================
+1     Fill cells within 40 sites and two rows of the release flop are removed
+2     ``global_route -start_incremental``, then the netlist change
+3     Release path checked at placement estimates on all corners, a hold miss
+      getting a delay cell and a setup miss a larger gate
+4     Every existing cell locked, ``detailed_placement``, status restored, and
+      the stage stopped if any existing cell moved
+5     Wires of the nets whose pins changed destroyed,
+      ``global_route -end_incremental``
+6     Fill put back under its own name where no new cell stands, and the rest of
+      a covered fill cell's span filled anew
+7     Wires of every other net copied, then ``detailed_route``
+8     A wire that the router changed gets its copy back, unless the copy comes
+      within 1 um of a wire of a changed net
+9     Antennas checked, ``eco.odb`` written ahead of any extraction
+====  ===========================================================================
+
+The router reads some existing wires back as violations, among them the clock tree's tapered trunks far from the change, and reroutes them. Step 8 undoes that, so only the changed nets are routed anew. Before step 1 and after step 9 each mode is timed in a session of its own on the extracted database at the slow, typical and fast corners (``flow/chip/eco_result_clear_check.tcl``). The stage fails if a path into the release flop misses at any corner, if a count of slew, load or fanout violations grows, or if a negative slack of the design grows by more than 5 ps.
