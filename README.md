@@ -51,13 +51,13 @@ The figures below come from run C of commit `7c11e81` unless a row names another
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the RTL (frozen), the reference model, the chip testbench (eleven runs passing on RTL and on both levels' netlists, and the `requests` run of single-request cases of `doc/interface.rst` section 4.3, passing on RTL and not yet run on netlists), coverage and mutants at both levels, both levels from RTL to GDS in one `make signoff`, the correlator signed off in every clean run, the floorplan with the middle passage, the pad ring with ports on the pads' Metal5 pins, the scripted ECO stage, GDS with seal ring and fill, the hand-off documents and views, the project's checks, and the patches of the RESULT clear ECO with its bench on the patched copy (`eco/`, `runs/eco_result_clear.rst`); that ECO's layout script and its own sign-off of a database are not done.
+Closed: the specification (`doc/`), the RTL (frozen), the reference model, the chip testbench (eleven runs passing on RTL and on both levels' netlists, and the `requests` run of single-request cases of `doc/interface.rst` section 4.3, passing on RTL and not yet run on netlists), coverage and mutants at both levels, both levels from RTL to GDS in one `make signoff`, the correlator signed off in every clean run, the floorplan with the middle passage, the pad ring with ports on the pads' Metal5 pins, the scripted ECO stage, GDS with seal ring and fill, the hand-off documents and views, the project's checks, the patches of the RESULT clear ECO with its bench on the patched copy (`eco/`, `runs/eco_result_clear.rst`), and that ECO's layout stage, `make chip-eco`, whose frozen and equivalence checks pass (`runs/eco_result_clear_layout.rst`).
 
 Open:
 - The flat timing check's partition skew bounds (`signoff/pending`, with its figures). One buffer chain in front of both partitions' clock pins cannot hold a window of 0.1 ns at the fast corner, across which the top registers on a partition's paths already spread.
 - Repeatable builds: the detailed router's track assignment gives another chip on another run of the same commit (`runs/chip_repeatable_flow.rst` section 3.2).
 - Each ECO pass routes every signal net again after its repair, so slew and load at sign-off spread by up to 40% from what the last pass repaired against (`doc/floorplan.rst` section 8). Run D's SRAM input slew came from that, on a pin whose own limit lies below the pass's 2.25 ns design limit.
-- The ECO of the RESULT clear (`doc/interface.rst` section 4.3.2) needs a signed-off frozen chip to start from. The `mbist_reset` case fails on the frozen and on the patched RTL, since the table macro's model stops the run when a core reset drops its BIST enable.
+- The ECO of the RESULT clear (`doc/interface.rst` section 4.3.2) needs a signed-off frozen chip to start from. Its layout stage has run only at four threads, on the final database of a clean build of commit `6983e19`, and the rest of its sign-off has not been run. The `mbist_reset` case fails on the frozen and on the patched RTL, since the table macro's model stops the run when a core reset drops its BIST enable.
 
 Noticed and left alone:
 - An SRAM signal pin whose route-stage diode ends up behind a later hold buffer keeps a long bare net (the loop state SRAM's `A_ADDR[0]` on run A). The strict deck passed on runs B, C and D, and nothing holds it there.
@@ -88,7 +88,7 @@ It installs the Debian packages it uses, then runs `make ci` (`scripts/ci.sh`): 
 
 ## Building
 
-`make LEVEL=correlator final` or `make LEVEL=chip final` builds a level to its final database and GDS in `build/LEVEL/`, one database per stage (synth, floorplan, pdn, place, cts, route, eco on the chip, final), and redoes a stage only when the content of its inputs changes. The chip's eco stage repairs the routed database one mode at a time (shift, mbist, func), then gives each earlier mode a last pass for setup, hold between registers and weak drivers (`flow/common/eco.tcl`). The chip reads the partition's views from `build/correlator/`, so the partition is built first. `make chip-gds` adds the seal ring and fill, `make chip-antenna-strict` runs the kit's antenna deck without diode credit, and `make handoff-docs` regenerates the pinout and scan chain tables of `doc/handoff.rst` from the routed chip and checks the pinout against the GDS.
+`make LEVEL=correlator final` or `make LEVEL=chip final` builds a level to its final database and GDS in `build/LEVEL/`, one database per stage (synth, floorplan, pdn, place, cts, route, eco on the chip, final), and redoes a stage only when the content of its inputs changes. The chip's eco stage repairs the routed database one mode at a time (shift, mbist, func), then gives each earlier mode a last pass for setup, hold between registers and weak drivers (`flow/common/eco.tcl`). The chip reads the partition's views from `build/correlator/`, so the partition is built first. `make chip-gds` adds the seal ring and fill, `make chip-eco` makes the RESULT clear ECO on the chip's final database into `build/chip_eco/` (`eco/README.rst` section 5), `make chip-antenna-strict` runs the kit's antenna deck without diode credit, and `make handoff-docs` regenerates the pinout and scan chain tables of `doc/handoff.rst` from the routed chip and checks the pinout against the GDS.
 
 `make checks` runs the project's own checks on the final databases: flat timing across the hierarchy, utilization, IR share between the levels, scan balance and grid electromigration. `make scan-shift`, `make fourstate` and `make fourstate-netlist` run the scan shift and four-state simulations.
 
