@@ -14,7 +14,7 @@ The ECO ran on the final database of a clean build of commit ``6983e19`` at eigh
 
    make LEVEL=chip CHIP_GDS_DIR=build/chip_eco chip-eco-layout THREADS=4 -o build/chip/final.odb
 
-which is what ``make chip-eco`` runs, at four threads and with ``-o`` keeping make from rebuilding the copied database. It took 10 min 21 s from synthesis of the patched RTL to the finished GDS, 5 min 32 s of it in the ECO session, whose detailed route took 2 min 54 s.
+which is what ``make chip-eco`` runs, at four threads and with ``-o`` keeping make from rebuilding the copied database. It took 10 min 21 s from synthesis of the patched RTL to the finished GDS, 5 min 32 s of it in the ECO session, whose detailed route took 2 min 54 s. A second run of the ECO session on the same database, also at four threads, wrote a database whose DEF is the same as the first run's, line for line.
 
 2. Gate change
 ==============
