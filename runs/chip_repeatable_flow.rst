@@ -247,3 +247,50 @@ That round still preferred the movable margin once the fixed bounds were met, an
    shift  fast  hold   +0.039   PASS
 
 Against the bounds of commit ``8f2e320`` these stand 0.248 ns and 0.034 ns inside. The binding registers were ``u_ambiguity_engine.score_word[55]`` (a ``scan_out`` launch register, moved early for its pad) at slow and ``u_slave_loop.input_record[215]`` at fast. The flow's last reading of that fast bound was 0.059 ns after the mean, 0.007 ns short of flat timing, within the 0.015 ns margin. Flat setup equalled the last mbist pass's +0.167 ns.
+
+13. Two clean runs of commit ``44594e3``
+========================================
+
+Runs Q and R were two checkouts of ``44594e3`` with empty build folders, ``make signoff`` at the Makefile's eight threads, started side by side at 22:00 UTC beside the end of run P. Every stage database of both levels came out the same in both runs, the chip's detailed route and ECO included (``route.odb``, ``eco.odb`` and ``final.def`` byte-identical); the router's track assignment did not part them this time, so this is one sample of its race and not a cure.
+
+The correlator with the new budgets passed sign-off in both runs (setup +2.083 ns, hold +0.034 ns, 28 checks). At the chip, the tree stage had put the second copy's clock pin earlier than on run P, and the mbist round read ``u_slave_loop.input_record[38]`` capturing 0.270 ns after that copy's mean at the fast corner as built::
+
+   eco_mbist partition_clock margin -0.170 (g_corr[1].u_corr capture late at fast -0.170, ...) as built
+   eco_mbist partition_chain g_corr[0].u_corr kept {sg13g2_buf_2}
+   eco_mbist partition_chain g_corr[1].u_corr kept {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2}
+   eco_mbist retap_buffers 1 refused 0
+   eco_func partition_chain g_corr[1].u_corr kept {sg13g2_buf_8}
+   eco_func retap_buffers 32 refused 0
+   eco_func partition_clock margin 0.007 (g_corr[0].u_corr capture late at fast 0.007, copy g_corr[1].u_corr) after chains and taps
+
+The second copy thus ended with four buffers in front of its clock pin and 33 top registers with a buffer of their own. The functional round's repair left setup at -0.056 ns, and the last mbist pass brought it to +0.138 ns.
+
+Results of ``make signoff``, the same in both runs (each 3 h 25 min wall, beside run P's end and each other):
+
+==========================================  ============================================================
+Item                                        Runs Q and R
+==========================================  ============================================================
+correlator sign-off                         SIGNOFF PASS, 28 checks; setup +2.083 ns, hold +0.034 ns
+chip sign-off                               SIGNOFF FAIL: only ``record``, 30 checks pass
+setup, func and mbist, slow                 +0.138 ns
+hold, shift and func, fast                  +0.047 ns
+port register skew                          0.437 ns (``u_sample_capture.captured[2]``, slow)
+slew and load                               no pin over; ten SRAM inputs buffered beside the pin
+``record``                                  cell area 485,746 (475,872 recorded), power 73.35 mW (70.46),
+                                            excepted endpoints 1,212 (1,272)
+strict antenna deck                         pass, no marker
+``make checks``                             fail: flat skew bound only; utilization 56.85%, IR share,
+                                            scan balance and grid electromigration (65.58%) pass
+four-state, scan shift, hand-off            pass
+==========================================  ============================================================
+
+The ``record`` figures moved with this commit's changes (the partition's tighter budgets, four buffers at the second copy's clock pin, 33 top registers with a buffer of their own, the SRAM input buffers), and were renewed from run Q's database with ``signoff run signoff/chip.toml --only size,power,exceptions --record`` and ``--only placement --record``.
+
+Flat timing, func and mbist, fast corner::
+
+   FAIL g_corr[1].u_corr: a top register launches 0.104 ns before the partition's mean, 0.10 allowed
+   flat_skew_pins func fast g_corr[1].u_corr launch channel_config[31]$_DFFE_PN0P_/CLK ...
+
+At the slow corner a top register captures at most 0.722 ns before the second copy's mean, against 0.8. The ECO hook's own arithmetic, run on run Q's final database with a fresh extraction, reads ``channel_config[31]`` 0.098 ns early, so 0.006 ns of the miss lies between the hook's reading of the copy's mean (from the partition's views) and flat timing's, and the rest came after the functional round's reading: that round added an ``sg13g2_buf_8`` at the second copy's clock pin and timed it without wire, and no later pass reads the bounds. The register was not given a buffer of its own, since the round read it at least 0.015 ns inside the bound. The next step is a reading of the bounds in the last passes, after the hook's buffers are routed, with taps there, and a fast margin that covers the 0.006 ns between the hook and flat timing.
+
+No release 2.1 was made.

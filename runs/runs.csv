@@ -66,3 +66,6 @@ chip_repeatable_flow,chip,7c11e81,route,-0.686,-5.123,-0.018,0,0,,run D
 chip_repeatable_flow,chip,7c11e81,final,0.144,,0.038,0,0,477560,run D clean make signoff (2 h 38 min): chip SIGNOFF FAIL on electrical (1 SRAM input slew) and record; flat skew bounds fail (0.066 and 0.069 fast); strict antenna pass
 chip_repeatable_flow,chip,87dabd9,eco,0.236,,0.050,0,0,,trial E: ECO with the corrected extraction on run C's route; flat setup +0.236 hold +0.050; skew bounds missed (0.602 slow; 0.074 fast); sign-off not run
 eco_result_clear_layout,chip,0f473af,eco,0.167,0.000,0.061,,0,,RESULT clear ECO at four threads on the final database of a clean build of 6983e19; one sg13g2_and3_1 added and 5 nets routed; 43 rerouted neighbours given their wires back; frozen and equiv pass
+chip_repeatable_flow,chip,6983e19+tree,final,0.167,,0.061,0,,,run P: clean build of 6983e19 with the ECO hook and weak-driver pass of 8f2e320 copied in before the chip ECO; flat skew 0.552 slow and 0.066 fast against the earlier bounds; sign-off stopped
+chip_repeatable_flow,correlator,44594e3,final,2.083,,0.034,0,0,204340,runs Q and R clean make signoff: correlator SIGNOFF PASS with the skew terms in the port budgets
+chip_repeatable_flow,chip,44594e3,final,0.138,,0.047,0,0,485746,runs Q and R clean make signoff (3 h 25 min; databases identical at every stage): chip SIGNOFF FAIL on record only; flat skew bound missed by 0.004 ns at fast; strict antenna pass
