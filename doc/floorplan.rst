@@ -250,4 +250,4 @@ Hold moved little between the flow and sign-off: +0.063 to +0.066 ns at the fast
 
 The clean runs C and D of commit ``7c11e81``, with the load fraction and the place margin above, ended with no load over its limit, setup +0.087 and +0.144 ns, hold +0.038 to +0.042 ns (shift, fast) and port register skew 0.440 to 0.441 ns. Run D missed one SRAM input's slew (0.604 ns against its own 0.5952), which the weak-driver pass reads only once it is over.
 
-The partition clock pins are the exception. The chain of buffers is chosen for the widest margin to the four bounds, and that margin is a few picoseconds in every run: the flow read +0.004 ns on run B, and flat timing then found a top register capturing 0.536 ns before the second partition's mean at the slow corner (0.5 allowed) and one launching 0.056 ns before the first partition's mean at the fast corner (0.05 allowed). On runs C and D the flow read +0.002 ns and flat timing found top registers capturing 0.065 to 0.069 ns after both partitions' means at the fast corner. The window between the bounds is narrower than the spread that the later passes add, so no margin can be held there with one chain at both partitions, and this is open (``signoff/pending``).
+The partition clock pins are the exception. Before the budgets had skew terms, the window between the fast bounds was narrower than the spread of the top registers, and no chain held a margin (runs B, C and D). With the skew terms the hook's margins are 0.015 ns at the fast corner, from the spread of 0.007 ns between the hook's last reading and flat timing on run P, and 0.10 ns at the slow corner, from trial E's 0.088 ns. On runs Q and R of commit ``44594e3`` one register then ended 0.004 ns beyond the fast bound, 0.019 ns or more from the hook's last reading: that reading came before the functional round's own clock buffer was routed. The margin is therefore not held yet, and this is open (``signoff/pending``).

@@ -294,3 +294,5 @@ Flat timing, func and mbist, fast corner::
 At the slow corner a top register captures at most 0.722 ns before the second copy's mean, against 0.8. The ECO hook's own arithmetic, run on run Q's final database with a fresh extraction, reads ``channel_config[31]`` 0.098 ns early, so 0.006 ns of the miss lies between the hook's reading of the copy's mean (from the partition's views) and flat timing's, and the rest came after the functional round's reading: that round added an ``sg13g2_buf_8`` at the second copy's clock pin and timed it without wire, and no later pass reads the bounds. The register was not given a buffer of its own, since the round read it at least 0.015 ns inside the bound. The next step is a reading of the bounds in the last passes, after the hook's buffers are routed, with taps there, and a fast margin that covers the 0.006 ns between the hook and flat timing.
 
 No release 2.1 was made.
+
+After the renewal, ``signoff run signoff/chip.toml -j 8`` on run Q's database gave ``SIGNOFF PASS chip: 31 passed; not applicable: frozen, rebuilt, faults``. That is a run of sign-off, not of ``make signoff``: the project's flat skew check still fails on the same database.

@@ -89,3 +89,23 @@ The frozen check's figures were 1 cell added, 0 removed, 0 resized, 0 moved and 
 ===========
 
 The rest of the ECO's sign-off (bench on the netlist, timing, DRC, LVS, antennas, IR) was not run, nor was the stage run at eight threads or on a start database built from this branch. The restored wires are the start database's own, and the router's first iteration reads violations in them, so the ECO's DRC can be no cleaner than the frozen chip's, which was not checked for this build either.
+
+7. On run Q's database
+======================
+
+The stage ran again, at four threads, on a copy of the final databases of run Q, a clean ``make signoff`` of commit ``44594e3`` (``runs/chip_repeatable_flow.rst`` section 13), in a checkout of commit ``8856540`` whose frozen stages' inputs are those of ``44594e3``. It found the same register, gate and net (``eng_release$_DFF_PN0_``, ``_23537_`` pin B, ``_00050_`` with two loads). The full ``signoff run signoff/chip_eco.toml -j 4`` followed::
+
+   PASS  frozen       6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  slack        63 of 63 items passed
+   PASS  electrical   28 of 28 items passed
+   ERROR lvs          28 of 29 items passed
+           error inside/nanyuki_correlator: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+   FAIL  levels       0 of 1 items passed
+           fail nanyuki_correlator: no run of its own has judged this GDS
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for chip_eco
+   SIGNOFF FAIL chip_eco (not signed off): 29 passed; failed: lvs, levels, record
+
+The copied build folder held the partition's databases but not its own sign-off run (``build/signoff/correlator``), which ``lvs`` and ``levels`` look for, and the configuration has no recorded figures yet. Whether the three pass once the partition's sign-off sits beside the ECO in one clean ``make signoff`` and a ``--record`` run is made was not tried. The frozen chip under this ECO is not signed off (the flat skew bound of ``signoff/pending``), so release 2.2 waits for release 2.1.

@@ -16,7 +16,7 @@ Not signed off. Release 2.0 was made from the clean `make signoff` of commit `d3
 | `58a020a`, an earlier rebuild (3 h 35 min) | SIGNOFF PASS | SIGNOFF FAIL: one load at 301.8 fF (300) | pass | pass; strict antenna deck 4 gates at 211.5 to 213.7 |
 | `58a020a`, run B (2 h 34 min) | SIGNOFF PASS | SIGNOFF FAIL: `record` only | **fail**: flat skew bounds | pass |
 | `7c11e81`, runs C and D (2 h 38 min) | SIGNOFF PASS | SIGNOFF FAIL: `record` (C); SRAM input slew 0.604 ns and `record` (D) | **fail**: flat skew bounds | pass |
-| `44594e3`, runs Q and R (3 h 25 min) | SIGNOFF PASS | SIGNOFF FAIL: `record` only (30 checks pass) | **fail**: flat skew bound by 0.004 ns | pass; strict antenna deck passes |
+| `44594e3`, runs Q and R (3 h 25 min) | SIGNOFF PASS | SIGNOFF FAIL: `record` only (30 checks pass); after the record's renewal, SIGNOFF PASS with 31 checks on run Q's database | **fail**: flat skew bound by 0.004 ns | pass; strict antenna deck passes |
 
 Commit `8f2e320` gave the partition's port budgets a term for the top's clock skew (0.3 ns on each maximum budget, 0.05 ns off each minimum one), so that the flat skew bounds are 0.8 ns at the slow corner and 0.1 ns at the fast one, where the top registers on a copy's paths spread over about 0.1 ns. The ECO now chains each copy's clock pin on its own, delays top registers that stand too early at their own clock pins, and buffers an SRAM input beside the pin once its slew passes 90% of its own limit. On runs Q and R one register, `channel_config[31]`, launches 0.104 ns before the second copy's mean at the fast corner against 0.1 (`signoff/pending`): the ECO hook last read the bounds before its functional round's buffers were routed, and no later pass reads them again. Flat setup (+0.138 ns) and hold (+0.047 ns) are met.
 
@@ -58,7 +58,7 @@ Open:
 - Release 2.1, which waits for the item above.
 - Repeatable builds: the detailed router's track assignment can give another chip on another run of the same commit (`runs/chip_repeatable_flow.rst` section 3.2). Runs Q and R were not parted by it.
 - Each ECO pass routes every signal net again after its repair, so slew and load at sign-off spread by up to 40% from what the last pass repaired against (`doc/floorplan.rst` section 8).
-- The ECO of the RESULT clear (`doc/interface.rst` section 4.3.2) needs a signed-off frozen chip to start from. Its layout stage ran at four threads on the final database of run Q (section 13 of the run record), where `signoff run signoff/chip_eco.toml` was started; its result is in that section. The `mbist_reset` case fails on the frozen and on the patched RTL, since the table macro's model stops the run when a core reset drops its BIST enable.
+- The ECO of the RESULT clear (`doc/interface.rst` section 4.3.2) needs a signed-off frozen chip to start from. Its layout stage ran at four threads on the final database of run Q, and `signoff run signoff/chip_eco.toml` there passed 29 checks (frozen, equiv, bench, slack, electrical among them) and failed `lvs`, `levels` and `record`, which look for the partition's own sign-off run and for recorded figures that the trial's folder did not hold (`runs/eco_result_clear_layout.rst` section 7). The `mbist_reset` case fails on the frozen and on the patched RTL, since the table macro's model stops the run when a core reset drops its BIST enable.
 
 Noticed and left alone:
 - An SRAM signal pin whose route-stage diode ends up behind a later hold buffer keeps a long bare net (the loop state SRAM's `A_ADDR[0]` on run A). The strict deck passed on runs B, C and D, and nothing holds it there.
