@@ -8,10 +8,9 @@ SHELL := /bin/bash
 include flow/flow.mk
 include flow/checks.mk
 include flow/chip/gds.mk
-include flow/chip/eco_result_clear.mk
 
 .PHONY: ci ci-flow chip-early model units fourstate fourstate-netlist scan-shift bench function \
-        signoff handoff eco-copy eco-bench eco-units
+        signoff handoff
 
 # ============================================================================
 # Verification
@@ -46,34 +45,6 @@ bench:
 # Bench, coverage and mutants
 function:
 	signoff run signoff/chip.toml --only lock,design,bench,coverage,mutants
-
-# ============================================================================
-# ECO of the RESULT clear
-# ============================================================================
-
-# The frozen RTL and testbench stay as they are. The ECO's changes are
-# patches in eco/, applied to a copy, and a hunk that does not apply
-# exactly stops make.
-ECO := build/eco
-
-ECO_PATCH := patch -d $(ECO) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch
-
-eco-copy:
-	rm -rf $(ECO)/rtl $(ECO)/tb $(ECO)/tests
-	mkdir -p $(ECO)/tests/unit
-	cp -r rtl tb $(ECO)/
-	cp -r tests/unit/host $(ECO)/tests/unit/
-	$(ECO_PATCH) < eco/rtl.patch
-	$(ECO_PATCH) < eco/tb.patch
-	$(ECO_PATCH) < eco/tests.patch
-
-# Chip testbench on the patched copy
-eco-bench: eco-copy
-	signoff run signoff/chip_eco.toml --only lock,design,bench --out $(ECO)/signoff_bench
-
-# Unit testbenches on the patched RTL, the host unit with its patched bench
-eco-units: eco-copy
-	RTL=$(ECO)/rtl HOST_TB=$(ECO)/tests/unit/host UNIT_BUILD=$(ECO) sh tests/unit/run_all.sh
 
 # ============================================================================
 # Continuous integration

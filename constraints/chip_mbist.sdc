@@ -134,13 +134,16 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
 set_input_delay -clock clk_core -max 2.0 [get_ports rst_n]
 set_input_delay -clock clk_core -min 0.0 [get_ports rst_n]
 
-# rst_n is asynchronous and reaches only the reset synchronizer in this
-# mode, whose two flops resolve its release. The path is bounded to one
-# core period, as the asynchronous crossings above are, so that both flops
-# see the release within one cycle of each other. Hold means nothing for
-# it. A bound of 5.0 ns (up to commit 5f6885b) had no reason of its own
-# and left the shift mode's removal at the same clear pins a window of
-# 0.031 ns at the fast corner (runs/chip_eco_modes.rst, section 4).
+# rst_n is asynchronous and reaches in this mode the reset synchronizer,
+# whose two flops resolve its release, and the clear of the SPI frame
+# valid flag. The paths are bounded to one core period, as the
+# asynchronous crossings above are, so that both flops see the release
+# within one cycle of each other, and the flag's release comes before the
+# first SCLK edge of a frame that begins after the core's release (make
+# check-reset-release times it). Hold means nothing for them. A bound of
+# 5.0 ns (up to commit 5f6885b) had no reason of its own and left the
+# shift mode's removal at the same clear pins a window of 0.031 ns at the
+# fast corner (runs/chip_eco_modes.rst, section 4).
 set_max_delay 9.775 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

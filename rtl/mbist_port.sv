@@ -38,16 +38,23 @@ module mbist_port
   // Addresses beyond this macro are skipped, so smaller macros wait
   assign in_range = (command.addr >> ADDR_BITS) == '0;
 
+  // A core reset clears the access at once. The BIST enable has no
+  // asynchronous clear and falls at the first core edge in reset, where the
+  // controller's command is already clear, so the macro sees no access at
+  // the edge before the change or at the edge after it. With the core clock
+  // stopped in reset it stays high, with no access, until the clock runs.
+  always_ff @(posedge clk) begin
+    enable_q <= command.bist_enable;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable_q  <= 1'b0;
       access_q  <= 1'b0;
       write_q   <= 1'b0;
       read_q    <= 1'b0;
       address_q <= '0;
       data_q    <= 1'b0;
     end else begin
-      enable_q  <= command.bist_enable;
       access_q  <= (command.read || command.write) && in_range;
       write_q   <= command.write;
       read_q    <= command.read;

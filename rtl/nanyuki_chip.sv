@@ -395,6 +395,7 @@ module nanyuki_chip
     .spi_miso       (spi_miso_core),
     .clk            (clk),
     .rst_n          (rst_core_n),
+    .rst_async_n    (rst_pad_n),
     .test_mode      (test_mode_core),
     .host_cmd_valid (host_cmd_valid),
     .host_cmd_write (host_cmd_write),

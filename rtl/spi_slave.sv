@@ -12,6 +12,7 @@ module spi_slave
   output logic        spi_miso,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_async_n,
   input  logic        test_mode,
   output logic        host_cmd_valid,
   output logic        host_cmd_write,
@@ -89,11 +90,16 @@ module spi_slave
   // ==========================================================================
 
   // Set only at the first rising edge, so a frame that overlaps a core reset
-  // stays invalid to its end even when the reset is released mid-frame.
+  // stays invalid to its end even when the reset is released mid-frame. The
+  // clear is the chip reset before its synchronizer, released at least one
+  // core edge before the core leaves reset, so that a frame whose first edge
+  // comes in the first core cycle after the core's release is served. Its
+  // command completes at least 23 SCLK periods after that edge, with the core
+  // out of reset.
   logic frame_valid;
 
-  always_ff @(posedge spi_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge spi_clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
       frame_valid <= 1'b0;
     end else if (bit_count == '0) begin
       frame_valid <= 1'b1;

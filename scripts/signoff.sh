@@ -63,18 +63,6 @@ wait
 step checks make checks
 
 # ----------------------------------------------------------------------------
-# RESULT clear ECO
-# ----------------------------------------------------------------------------
-
-# The ECO starts from the chip's final database and has its own sign-off.
-if passed chip_build; then
-  step chip_eco_build make chip-eco
-  if passed chip_eco_build; then
-    step chip_eco_signoff signoff run signoff/chip_eco.toml -j 8
-  fi
-fi
-
-# ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 

@@ -118,15 +118,31 @@ from   = ["u_spi_slave.read_data"]
 to     = ["u_spi_slave.shift_reg"]
 reason = "read data held in clk_core; the MISO shift register loads it only after the ready toggle is synchronized"
 
+# The SPI frame valid flag is cleared by the chip reset before its
+# synchronizer, so that its release comes at least one core edge before
+# the core's and a frame whose first SCLK edge follows the core's release
+# is served. The release is bounded to one core period from the pad, and
+# make check-reset-release times it against that SCLK edge.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_spi_slave.frame_valid"]
+modes  = ["func", "mbist"]
+reason = "chip reset into the clear of the SPI frame valid flag, released at least one core edge before the core leaves reset and timed against the first SCLK edge of a frame that begins after the core's release"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func", "mbist"]
 reason = "asynchronous reset, released through the core reset synchronizer"
 
-# The SPI domain's registers that hold a crossing take the core reset
-# without a synchronizer of their own, since SCLK runs only inside frames.
+# The SPI domain's registers that hold a command take the core reset
+# without a synchronizer of their own. Their inputs equal their reset
+# values until a frame's command completes, 23 SCLK periods or more after
+# its first edge, so a release near an SCLK edge changes none of them.
 [[crossing]]
 scheme = "other"
 from   = ["u_reset_sync.stage2"]
-reason = "core reset into the clk_spi registers; SCLK is stopped while it releases, and the release is timed as a recovery check"
+reason = "core reset into the clk_spi command registers, whose inputs keep their reset values until a command completes, at least 23 SCLK periods after a frame's first edge; the release is bounded to one core period"
+
+

@@ -593,6 +593,7 @@ module nanyuki_tb;
       "scan":        limit_us = 4000.0;
       "correlator":  limit_us = 3000.0;
       "requests":    limit_us = 20000.0;
+      "mbist_reset": limit_us = 4000.0;
       default:       limit_us = is_request_case(test) ? 4000.0 : 100.0;
     endcase
     #(limit_us * 1000.0);
@@ -2039,8 +2040,9 @@ module nanyuki_tb;
 
   initial begin
     request_cases = '{"readonly_write", "commit_twice", "mbist_twice", "reset_crossing",
+                      "mbist_reset",
                       "start_replace", "channel_restart", "engine_stop",
-                      "result_clear_early", "result_clear_late", "result_clear_after",
+                      "result_clear_early", "result_clear_last", "result_clear_late", "result_clear_after",
                       "commit_snapshot", "epoch_edge", "epoch_period", "score_swap"};
   end
 
@@ -2186,6 +2188,10 @@ module nanyuki_tb;
 
   task automatic case_result_clear_early();
     result_clear_case(RUN_LAST - 1);
+  endtask
+
+  task automatic case_result_clear_last();
+    result_clear_case(RUN_LAST);
   endtask
 
   task automatic case_result_clear_late();
@@ -2511,6 +2517,44 @@ module nanyuki_tb;
                 pad_cycles >= int'(mbist_cycles) - 4 && pad_cycles <= int'(mbist_cycles) + 24);
   endtask
 
+  // A core reset at several points of the march, falling between two core
+  // edges and held 5 to 15 cycles. The table macro model stops the run if
+  // its BIST enable changes beside a BIST access. After each reset the
+  // result pads and registers are clear and a full test passes.
+  task automatic case_mbist_reset();
+    int      offsets [4] = '{8, 2500, 6000, 10200};
+    int      holds   [4] = '{5, 9, 15, 12};
+    longint  started;
+    longint  ended;
+
+    reset_chip(8);
+    foreach (offsets[k]) begin
+      note($sformatf("core reset %0d cycles into MBIST, held %0d cycles", offsets[k], holds[k]));
+      mbist_start(started);
+      cycles(offsets[k]);
+      expect_true($sformatf("no BIST result %0d cycles into the run", offsets[k]), !bist_pass && !bist_fail);
+      #(period_ns * 0.4);
+      rst_n = 1'b0;
+      cycles(holds[k]);
+      #(period_ns * 0.3);
+      rst_n = 1'b1;
+      cycles(2);
+      expect_true("BIST result pads after a reset during MBIST", !bist_pass && !bist_fail);
+      reg_expect(REG_STATUS, 32'h0, "STATUS after a reset during MBIST");
+      reg_expect(REG_MBIST_STATUS, 32'h0, "MBIST_STATUS after a reset during MBIST");
+      reg_expect(REG_MBIST_CYCLES, 32'h0, "MBIST_CYCLES after a reset during MBIST");
+      reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after a reset during MBIST");
+      cycles(12000);
+      expect_true("BIST result pads long after a reset during MBIST", !bist_pass && !bist_fail);
+
+      note("full test after the reset");
+      mbist_start(started);
+      wait_bist(16000, ended);
+      expect_true("bist_pass high after a test that follows a cut one", bist_pass && !bist_fail);
+      reg_expect(REG_MBIST_STATUS, 32'h0000_0006, "MBIST_STATUS after a test that follows a cut one");
+    end
+  endtask
+
   // The reset rises from 0 to 3.5 core periods after the SCLK edge that
   // completes a write, so it meets the command before, during and after
   // its crossing
@@ -2556,11 +2600,13 @@ module nanyuki_tb;
       "readonly_write":     case_readonly_write();
       "commit_twice":       case_commit_twice();
       "mbist_twice":        case_mbist_twice();
+      "mbist_reset":        case_mbist_reset();
       "reset_crossing":     case_reset_crossing();
       "start_replace":      case_start_replace();
       "channel_restart":    case_channel_restart();
       "engine_stop":        case_engine_stop();
       "result_clear_early": case_result_clear_early();
+      "result_clear_last":  case_result_clear_last();
       "result_clear_late":  case_result_clear_late();
       "result_clear_after": case_result_clear_after();
       "commit_snapshot":    case_commit_snapshot();

@@ -160,7 +160,9 @@ module mbist_tb;
   // Cycle monitor
   // ==========================================================================
 
-  // Sampled 1 ns before each rising edge, with the history cleared in reset
+  // Sampled 1 ns before each rising edge. The BIST enable rule is judged in
+  // reset too; the rest of the history is cleared there.
+  int                    reset_edges = 0;
   logic [NUM_MACROS-1:0] enable_last = '0;
   logic [NUM_MACROS-1:0] enable_before = '0;
   logic [NUM_MACROS-1:0] access_last = '0;
@@ -173,16 +175,15 @@ module mbist_tb;
   always @(posedge clk) begin
     #(CLOCK_PS - 1000);
     if (!rst_n) begin
-      enable_last   = '0;
-      enable_before = '0;
-      access_last   = '0;
       busy_last     = 1'b0;
       block_last    = 1'b0;
     end
-    for (int k = 0; k < NUM_MACROS && rst_n; k++) begin
+    for (int k = 0; k < NUM_MACROS; k++) begin
       if (request[k].enable != enable_last[k] && (request[k].men || access_last[k])) begin
         fail($sformatf("macro %0d accessed beside a BIST enable change", k));
       end
+    end
+    for (int k = 0; k < NUM_MACROS && rst_n; k++) begin
       if (request[k].men && !request[k].enable) begin
         fail($sformatf("macro %0d accessed with BIST enable low", k));
       end
@@ -192,8 +193,16 @@ module mbist_tb;
       if (request[k].men && request[k].ren) reads[k]++;
       if (request[k].men && request[k].wen) writes[k]++;
     end
+    // In reset the access clears at once and the BIST enable at the first
+    // core edge
     if (!rst_n) begin
-      if (busy || block || done || bist_pass || bist_fail || request != '0) fail("outputs not low in reset");
+      for (int k = 0; k < NUM_MACROS; k++) begin
+        if (request[k].men || request[k].wen || request[k].ren || request[k].addr != '0 || request[k].din != '0)
+          fail($sformatf("macro %0d request not low in reset", k));
+        if (reset_edges > 0 && request[k].enable)
+          fail($sformatf("macro %0d BIST enable high after a core edge in reset", k));
+      end
+      if (busy || block || done || bist_pass || bist_fail) fail("outputs not low in reset");
     end
     flip_now     = flip_pending;
     flip_pending = flip_last_read && request[0].men && request[0].ren && (reads[0] == 5 * 1024);
@@ -208,7 +217,7 @@ module mbist_tb;
     if (block_last && !block && !(enable_last == '0 && enable_before == '1)) begin
       fail("block did not fall one cycle after BIST enable");
     end
-    if (!block && request[0].enable) fail("BIST enable outside block");
+    if (!block && request[0].enable && !(!rst_n && reset_edges == 0)) fail("BIST enable outside block");
     enable_before = enable_last;
     for (int k = 0; k < NUM_MACROS; k++) begin
       enable_last[k] = request[k].enable;
@@ -216,6 +225,11 @@ module mbist_tb;
     end
     busy_last  = busy;
     block_last = block;
+  end
+
+  // Core edges since the reset fell
+  always @(posedge clk) begin
+    reset_edges <= rst_n ? 0 : reset_edges + 1;
   end
 
   // ==========================================================================
@@ -348,8 +362,11 @@ module mbist_tb;
     #2000;
     rst_n = 1'b0;
     #1;
-    if (busy || bist_pass || bist_fail || request[3].enable) fail("reset did not stop the run at once");
-    step(4);
+    if (busy || bist_pass || bist_fail || request[3].men) fail("reset did not stop the run at once");
+    if (!request[3].enable) fail("BIST enable fell before the first core edge in reset");
+    step(1);
+    if (request != '0) fail("request not low after the first core edge in reset");
+    step(3);
     @(negedge clk);
     rst_n = 1'b1;
     step(1);
