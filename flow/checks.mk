@@ -23,7 +23,11 @@ EM_CHIP_IR           ?= build/signoff/chip/ir
 EM_PARTITION_DB      ?= build/correlator/final.odb
 EM_PARTITION_IR      ?= build/signoff/correlator/ir
 
-CHECK_TARGETS := check-flat-timing check-utilization check-ir-share check-scan-balance check-em
+RELEASE_DB           ?= build/chip/final.odb
+RELEASE_SPEF         ?= build/chip/final.spef
+
+CHECK_TARGETS := check-flat-timing check-utilization check-ir-share check-scan-balance check-em \
+                 check-reset-release
 
 .PHONY: checks $(CHECK_TARGETS)
 
@@ -55,3 +59,15 @@ check-scan-balance:
 check-em:
 	$(CHECK_PYTHON) scripts/checks/em_grid.py correlator $(EM_PARTITION_DB) $(EM_PARTITION_IR) \
 	  chip $(EM_CHIP_DB) $(EM_CHIP_IR)
+
+# The SPI frame valid flag's release against the first SCLK edge of a frame
+# that begins just after the core leaves reset, in func and mbist at both
+# corners, into build/reset_release/. RELEASE_SPEF= uses placement
+# estimates, for a database before routing.
+check-reset-release:
+	$(MAKE) --no-print-directory LEVEL=chip reset-release
+
+ifeq ($(LEVEL),chip)
+reset-release:
+	THREADS=$(THREADS) scripts/reset_release/run.sh $(RELEASE_DB) $(RELEASE_SPEF)
+endif

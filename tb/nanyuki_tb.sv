@@ -2522,7 +2522,7 @@ module nanyuki_tb;
   // its BIST enable changes beside a BIST access. After each reset the
   // result pads and registers are clear and a full test passes.
   task automatic case_mbist_reset();
-    int      offsets [4] = '{8, 2500, 6000, 10200};
+    int      offsets [4] = '{20, 2500, 6000, 10200};
     int      holds   [4] = '{5, 9, 15, 12};
     longint  started;
     longint  ended;
