@@ -99,7 +99,7 @@ The table lists the findings of the second review.
    * - S2
      - high
      - A frame that begins in reset and continues after it is read from its ninth bit on as a new write frame.
-     - A frame-valid flag, cleared by the core reset and set only at a frame's first edge, blocks the frame to its end.
+     - A frame-valid flag, cleared by the chip reset and set only at a frame's first edge, blocks the frame to its end.
      - ``reset``
    * - S3
      - medium

@@ -179,11 +179,12 @@ Multicycle 3 for setup and hold (start)           ``clk_core`` to ``irq`` and ``
                                                                                               testbench's pad monitor
 Max delay 19.0 ns, no hold                        ``clk_spi`` to ``clk_core``                 Two-flop request synchronizer
 Max delay 9.775 ns, no hold                       ``clk_core`` to ``clk_spi``                 Two-flop ready synchronizer
-Max delay 9.775 ns, no hold                       ``rst_n`` to the reset synchronizer         Two-flop reset synchronizer
+Max delay 9.775 ns, no hold                       ``rst_n`` to the reset synchronizer and     Two-flop reset synchronizer,
+                                                  the SPI frame valid clear                   frame valid ahead of the core
 Disabled arc A1 to X                              SPI clock mux, test clock input             ``test_mode`` held at 0
 ================================================  ==========================================  ===============================
 
-The bound on ``rst_n`` is one core period, as for the other asynchronous inputs of the synchronizers, so that both flops of the reset synchronizer see the release within one cycle of each other. Up to commit ``5f6885b`` it was 5.0 ns, a figure with no reason of its own, which left the shift mode's removal check at the same two clear pins a window of 0.031 ns at the fast corner (``runs/chip_eco_modes.rst``, section 4).
+The bound on ``rst_n`` is one core period, as for the other asynchronous inputs of the synchronizers, so that both flops of the reset synchronizer see the release within one cycle of each other and the SPI frame valid flag is released before the first SCLK edge of a frame that begins after the core's release (*NANYUKI-HDG Design Specification*, section 6.4.8). Up to commit ``5f6885b`` it was 5.0 ns, a figure with no reason of its own, which left the shift mode's removal check at the same two clear pins a window of 0.031 ns at the fast corner (``runs/chip_eco_modes.rst``, section 4).
 
 The front-end capture register fires in the third core cycle after the sample clock's rising edge, so its setup is checked at that edge and its hold at the launching edge. ``irq`` and ``epoch`` change one core cycle after the sample clock's rising edge, and the front-ends sample them three core cycles later, so their setup is checked over those three cycles and their hold against the front-end edge one core cycle before the launch.
 

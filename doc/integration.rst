@@ -63,7 +63,7 @@ The design assumes the following during power-up:
 - ``spi_cs_n`` is high, and ``test_mode`` and ``scan_en`` are low.
 - No input is driven above ``IOVDD``. Each input pad has diodes to ``IOVDD`` and ``IOVSS`` (kit netlist of ``sg13g2_IOPadIn``), so a front-end or host that drives a high level before ``IOVDD`` is up feeds current into the I/O rail through them.
 
-The reset needs no clock to take effect. ``rst_n`` clears every ``clk_core`` register and both reset synchronizer flops asynchronously, so once ``VDD`` and ``IOVDD`` are up with ``rst_n`` low, the sample clocks, ``irq``, ``epoch``, ``spi_miso``, ``bist_pass`` and ``bist_fail`` are low. ``scan_out[3:0]`` follow the last flop of each scan chain and carry no function.
+The reset needs no clock to take effect at the pads. ``rst_n`` clears both reset synchronizer flops and every ``clk_core`` register asynchronously, except the macros' BIST enables, which fall at the first ``clk_core`` edge in reset (*NANYUKI-HDG Design Specification*, section 6.6.3). Once ``VDD`` and ``IOVDD`` are up with ``rst_n`` low, the sample clocks, ``irq``, ``epoch``, ``spi_miso``, ``bist_pass`` and ``bist_fail`` are low. ``scan_out[3:0]`` follow the last flop of each scan chain and carry no function.
 
 3. Clocks
 =========
@@ -95,7 +95,7 @@ No skew between the two pads is constrained. Each front-end's data budget counts
 4. Reset
 ========
 
-``rst_n`` is asynchronous and active low. Its assertion resets every ``clk_core`` register at once. Its release reaches the core through a two-flop synchronizer, so the core leaves reset at the second rising edge of ``clk_core`` after ``rst_n`` rises (*NANYUKI-HDG Ports, Registers and Timing*, section 3.2). ``test_mode`` bypasses the synchronizer and is tied low on the board. The design sets no least pulse width, and every reset in the functional runs of the testbench lasts at least five core cycles.
+``rst_n`` is asynchronous and active low. Its assertion resets the core at once. Its release reaches the core through a two-flop synchronizer, so the core leaves reset at the second rising edge of ``clk_core`` after ``rst_n`` rises (*NANYUKI-HDG Ports, Registers and Timing*, section 3.2). ``test_mode`` bypasses the synchronizer and is tied low on the board. The design sets no least pulse width, and every reset in the functional runs of the testbench lasts at least five core cycles.
 
 The SPI domain has no reset of its own. SCLK runs only inside frames, and its frame logic is cleared while ``spi_cs_n`` is high. The table gives what each part does during a core reset and after its release.
 
@@ -107,7 +107,8 @@ Sample clocks                   Held low                                        
 Front-end capture               No capture                                          Sample 0 captured three core cycles after that edge
 ``irq``, ``epoch``              Low                                                 Low until an enabled status bit is set or an epoch occurs
 ``bist_pass``, ``bist_fail``    Low                                                 Low until an MBIST run ends
-SPI frames                      A frame under way is ignored to its end, MISO low   A frame whose first rising edge comes after the release is served
+SPI frames                      A frame under way or beginning is ignored to its    A frame whose first rising edge comes more than 9.775 ns after
+                                end, MISO low                                       ``rst_n`` rises is served, also before the core leaves reset
 Memories                        Contents kept                                       Undefined for the host, which reloads the table and the loop state
 ==============================  ==================================================  =====================================================================
 
@@ -159,7 +160,7 @@ First SCLK rising edge after ``spi_cs_n`` falls     3 ns min
 ``spi_cs_n`` high between frames                    100 ns min
 ==================================================  =============================
 
-At 20 MHz the chip samples MOSI and select 25 ns after the falling edge, which leaves 3 ns inside the chip. The host samples MISO 25 ns after the falling edge, which leaves it 5 ns for the trace and its setup. The timing was closed for a 50 ns SCLK period with a 50% waveform, so the host keeps SCLK low for at least 25 ns.
+At 20 MHz the chip samples MOSI and select 25 ns after the falling edge, which leaves 3 ns inside the chip. The host samples MISO 25 ns after the falling edge, which leaves it 5 ns for the trace and its setup. The timing was closed for a 50 ns SCLK period with a 50% waveform, so the host keeps SCLK low for at least 25 ns. A core clock below 102.3 MHz lowers the highest SCLK rate (*NANYUKI-HDG Ports, Registers and Timing*, section 4.2).
 
 7. Interrupt and epoch strobe
 =============================
@@ -179,7 +180,7 @@ Every output is timed into 10 pF in every mode. The outputs are ``fe_a_clk``, ``
 9.1 After reset
 ---------------
 
-A frame may begin in the first ``clk_core`` cycle after the core leaves reset. A reset leaves every register at its reset value, every channel's rates, taps and offset at 0, and the contents of the memories undefined. The host brings the chip up in the order below, which is the order of the testbench's ``workload`` run:
+The host may begin its first frame 9.775 ns after ``rst_n`` rises, even before the core leaves reset (*NANYUKI-HDG Ports, Registers and Timing*, section 3.2). A reset leaves every register at its reset value, every channel's rates, taps and offset at 0, and the contents of the memories undefined. The host brings the chip up in the order below, which is the order of the testbench's ``workload`` run:
 
 1. Read ``ID`` (0x4E480001).
 2. Write ``CODE_RATE``, ``CARRIER_RATE`` and ``PRN_TAPS`` of every channel (0x0100 + 4c + f).
@@ -198,8 +199,8 @@ The table may also be loaded before the channels start. It must be complete befo
 When ``irq`` rises for ``IRQ_STATUS.RESULT``, a new result and score map are published and held. The host then does the following:
 
 1. Read ``IRQ_STATUS``. ``OVERRUN`` (bit 1) shows that a later run was dropped because the map was still held.
-2. Read ``RESULT_BIN``, ``RESULT_SCORE``, ``RESULT_CYC0`` and ``RESULT_CYC1``, and any ``SNAPSHOT`` and score words it needs. They stay unchanged while the map is held.
-3. Write 1 to ``IRQ_STATUS`` bit 0 to release the bank, with bit 1 set as well if ``OVERRUN`` was read. Bit 0 is written only when step 1 read ``RESULT`` as 1, because in the frozen design a write in the last cycle of a run whose map is not held releases the new map at once. After the RESULT clear ECO such a write releases nothing (*NANYUKI-HDG Ports, Registers and Timing*, section 4.3.2).
+2. Read ``RESULT_BIN``, ``RESULT_SCORE``, ``RESULT_CYC0`` and ``RESULT_CYC1``, and any score words it needs, which stay unchanged while the map is held. Read any ``SNAPSHOT`` words it needs before the next epoch, because ``SNAPSHOT`` is taken again at each run start, also while the map is held.
+3. Write 1 to ``IRQ_STATUS`` bit 0 to release the bank, with bit 1 set as well if ``OVERRUN`` was read. The write releases the map only if ``RESULT`` reads 1 when it reaches the core (*NANYUKI-HDG Ports, Registers and Timing*, section 6.3).
 4. Read ``STICKY`` from time to time and clear what it shows.
 
 The release must come before the next run ends, or that run's result is dropped. The host therefore has about one epoch period for steps 1 to 3. A full score map is 1,024 read frames, about 3.4 ms at 20 MHz, which is more than the 1 ms period at the reset value of ``EPOCH_PERIOD``.

@@ -63,9 +63,9 @@ Each side carries one core pair (``VDD``, ``VSS``) and one I/O pair (``IOVDD``, 
 3.2 Core reset
 --------------
 
-``rst_n`` is asynchronous. Its assertion resets every ``clk_core`` register at once, and its release reaches the core logic through a two-flop synchronizer, two ``clk_core`` edges later. While the core is in reset, ``irq``, ``epoch``, ``bist_pass``, ``bist_fail`` and ``spi_miso`` are low and the sample clocks do not toggle. Every register returns to its reset value in the table of section 5, the channels stop, and the contents of the seven memories are kept but undefined for the host, which reloads the heading table and the loop state.
+``rst_n`` is asynchronous. Its assertion resets the core at once, and its release reaches the core logic through a two-flop synchronizer, two ``clk_core`` edges later. While the core is in reset, ``irq``, ``epoch``, ``bist_pass``, ``bist_fail`` and ``spi_miso`` are low and the sample clocks do not toggle. Every register returns to its reset value in the table of section 5, the channels stop, and the contents of the seven memories are kept but undefined for the host, which reloads the heading table and the loop state.
 
-An SPI frame that is under way while the core is in reset, or that began while it was, is ignored to its end, even when reset ends during the frame. The next frame that begins with the core out of reset is served normally, including a frame that begins in the first ``clk_core`` cycle after the release.
+The SPI frame logic takes ``rst_n`` from its pad, ahead of the synchronizer. A frame that overlaps ``rst_n`` low is ignored to its end, and a frame that begins more than 9.775 ns after ``rst_n`` rises is served, even before the core leaves reset (section 4.3.6).
 
 3.3 SPI domain
 --------------
@@ -107,7 +107,7 @@ During the read turnaround the host sends any value, and the chip reads the regi
 4.2 Timing
 ----------
 
-The table gives the host's timing at the pads at ``spi_sclk`` of 20 MHz or slower.
+The table gives the host's timing at the pads at ``spi_sclk`` of 20 MHz or slower. With ``clk_core`` below 102.3 MHz the highest ``spi_sclk`` is ``clk_core``/3 or 20 MHz, whichever is lower, so that every read is answered within its turnaround (design specification section 6.4.4).
 
 ================================================  ===========
 Parameter                                         Value
@@ -152,7 +152,7 @@ Case                                                                           T
 =============================================================================  =================================  ==========================================================================
 Hardware set and host clear of one bit in one cycle                            unit 6.4.9                         The bit stays set. This holds for every bit of ``IRQ_STATUS`` and ``STICKY``.
 ``IRQ_STATUS.RESULT`` cleared in the cycle that a result is published          unit 6.4.9, ``result_clear_late``  ``RESULT`` stays set, the new map stays held and no release is sent.
-``IRQ_STATUS`` bit 0 written in the last cycle of a run whose map is not held  ``result_clear_last``              The last cycle is cycle 7,188 (design specification section 6.3.2). ``RESULT`` reads 0 in that cycle, so no release is sent, the new map stays held and ``RESULT`` stays set. A write of 1 to bit 0 releases a map only if ``RESULT`` read 1 in the cycle of the write. The frozen design sends the release here, and it reaches the engine one cycle after the new map is published and releases it. ``RESULT`` then reads 1 while ``ENG_STATUS`` bit 2 reads 0, and the next run publishes over this map and result without ``OVERRUN``. The case runs on the ECO's patched testbench only.
+``IRQ_STATUS`` bit 0 written in the last cycle of a run whose map is not held  ``result_clear_last``              The last cycle is cycle 7,188 (design specification section 6.3.2). ``RESULT`` reads 0 in that cycle, so no release is sent, the new map stays held and ``RESULT`` stays set.
 Release in the last cycle of a run whose map is held                           unit 6.3.10                        That run drops its result and sets ``OVERRUN``, and the next run publishes.
 ``LOOP_LATENCY`` write in the cycle of a latency report                        unit 6.4.9                         The register is cleared and then takes the report.
 ``COEF`` or ``ENG_REF`` write while a commit is pending                        ``engine``                         Dropped, ``STICKY.COEF_REFUSED`` is set.
@@ -230,16 +230,19 @@ Other register access during MBIST                                             `
 4.3.6 Core reset
 ~~~~~~~~~~~~~~~~
 
-A core reset acts at once and ends two ``clk_core`` edges after ``rst_n`` rises (section 3.2). The table lists the requests that can meet it.
+A core reset acts at once and ends two ``clk_core`` edges after ``rst_n`` rises (section 3.2). An SPI frame begins at its first rising edge of ``spi_sclk``. The table lists the requests that can meet a core reset.
 
 =====================================================================  ==================  ==========================================================================
 Case                                                                   Test                Outcome
 =====================================================================  ==================  ==========================================================================
-SPI frame during a core reset or across its release                    ``reset``           Ignored to its end. A write is dropped and a read returns 0.
+SPI frame under way when ``rst_n`` falls                               ``reset``           Ignored to its end, with no status bit. A write is dropped and a read returns 0.
+SPI frame beginning while ``rst_n`` is low                             ``reset``           Ignored to its end in the same way, also when ``rst_n`` rises during the frame.
+SPI frame beginning within 9.775 ns after ``rst_n`` rises              none                Either served or ignored.
+SPI frame beginning later but before the core leaves reset             none                Served. Its command completes at least 23 SCLK periods after its first edge, with the core out of reset.
 SPI frame beginning in the first ``clk_core`` cycle after the release  ``spi``, ``reset``  Served.
 Core reset while a complete command crosses into ``clk_core``          ``reset_crossing``  The command is carried out if it reached the register file before the reset, and is lost otherwise. Either way the reset then sets every register to its reset value.
 Core reset while a run publishes its result                            ``scan``            Nothing is published, and every register reads its reset value.
-Core reset during MBIST                                                none                The test stops at once and its results and pads clear. The macros keep a partial background. The reset can drop a macro's BIST enable in the cycle after a BIST access, which the macro does not allow, and the table macro model of the testbench stops the ``mbist_reset`` case of the ECO's patched testbench at that point.
+Core reset during MBIST                                                ``mbist_reset``     The test stops at once and its results and pads clear. The macros keep a partial background, and no macro sees a BIST access beside a change of its BIST enable (design specification section 6.6.3). A full test passes afterwards.
 =====================================================================  ==================  ==========================================================================
 
 5. Register map
@@ -310,7 +313,7 @@ Base            Memory          Access  Word contents
 0x0800          Scores          RO      Word ``h``: score of bin ``h`` in the published map, signed
 0x1000          Master dumps 0  RO      Word ``32c + (e mod 32)``: [63:48] EI, [47:32] EQ, [31:16] PI, [15:0] PQ
 0x1400          Master dumps 1  RO      Same word: [63:48] LI, [47:32] LQ, [31:24] epoch count, [23:20] channel
-0x1800          Slave dumps     RO      Word ``16c + (e mod 16)``: [63:48] SI, [47:32] SQ, [31:16] phase error, [15:0] offset
+0x1800          Slave dumps     RO      Word ``16c + (e mod 16)``: [63:48] SI, [47:32] SQ, [31:16] phase error, [15:0] offset after this record's loop update
 0x1C00          Loop state      RW      Word ``c``: [15:0] offset, [47:16] rate
 ==============  ==============  ======  ===========================================================
 
@@ -329,7 +332,7 @@ At each code epoch (1,023 chips) a running channel dumps its master early, promp
 6.2 Slave loop
 --------------
 
-The slave side of channel ``c`` mixes antenna B with the master carrier phase plus the channel's 16-bit offset. When ``LOOP_CTRL`` bit 8 is set, the slave loop updates the offset from each dump so that, in lock, the offset equals the carrier phase of antenna B minus that of antenna A in units of 2^-16 cycle. ``LOOP_LATENCY`` records the longest time, in core cycles, from a dump record leaving its correlator until the channel's samples use the new offset. It is at most 10 without contention.
+The slave side of channel ``c`` mixes antenna B with the master carrier phase plus the channel's 16-bit offset. When ``LOOP_CTRL`` bit 8 is set, the slave loop updates the offset from each dump so that, in lock, the offset equals the carrier phase of antenna B minus that of antenna A in units of 2^-16 cycle. ``LOOP_LATENCY`` records the longest time, in core cycles, from a dump record leaving its correlator until the channel's samples use the new offset. It is at most 10 without contention. An offset written by the host through the loop state window also ends the count, measured from the channel's last record and saturating at 15.
 
 6.3 Ambiguity engine
 --------------------
@@ -367,6 +370,6 @@ The test leaves its last background in every macro, so the host reloads the head
 7. Basis of the outcomes
 ========================
 
-The outcomes of section 4.3 were read from the RTL of ``spi_slave``, ``register_file``, ``dump_store``, ``slave_loop``, ``ambiguity_engine``, ``mbist_controller``, ``epoch_timer``, ``sample_capture``, ``reset_sync``, ``sync_2ff`` and ``nanyuki_chip``, and from the configuration path of ``nanyuki_correlator``. The rest of ``nanyuki_correlator``, ``mbist_port``, ``ambiguity_engine_product``, ``ambiguity_engine_weight``, and the SRAM, clock and pad wrappers were not read for it.
+The outcomes of section 4.3 were read from the RTL of ``spi_slave``, ``register_file``, ``dump_store``, ``slave_loop``, ``ambiguity_engine``, ``mbist_controller``, ``epoch_timer``, ``sample_capture``, ``reset_sync``, ``sync_2ff``, ``mbist_port`` and ``nanyuki_chip``, and from the configuration path of ``nanyuki_correlator``. The rest of ``nanyuki_correlator``, ``ambiguity_engine_product``, ``ambiguity_engine_weight``, and the SRAM, clock and pad wrappers were not read for it.
 
-The Test column comes from reading the chip testbench runs ``workload``, ``engine``, ``spi``, ``reset``, ``loop``, ``correlator``, ``mbist``, ``mbist_fault`` and ``scan`` and the testbench's pad monitor. The cases of the ``requests`` run were written from this section and the design specification, and each passes on the frozen RTL. ``result_clear_last`` and ``mbist_reset`` fail on that RTL and stand in the ECO's patch of the testbench (``eco/``), where ``result_clear_last`` passes and ``mbist_reset`` still fails. The front-end source model and the bench's own engine and channel models were not read. The unit entries rest on the design specification's description of each unit testbench. The host and engine unit testbenches were checked against it by search only, and the slave loop unit testbench was not read. None of these runs was repeated for this section.
+The Test column comes from reading the chip testbench runs ``workload``, ``engine``, ``spi``, ``reset``, ``loop``, ``correlator``, ``mbist``, ``mbist_fault`` and ``scan`` and the testbench's pad monitor. The cases of the ``requests`` run, ``result_clear_last`` and ``mbist_reset`` among them, were written from this section and the design specification, and each passes on the RTL. The front-end source model and the bench's own engine and channel models were not read. The unit entries rest on the design specification's description of each unit testbench. The host and engine unit testbenches were checked against it by search only, and the slave loop unit testbench was not read. None of these runs was repeated for this section.

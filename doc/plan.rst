@@ -65,9 +65,9 @@ In ``test_mode`` a clock mux wrapper replaces ``spi_sclk`` by ``clk_core``, so e
 4.2 Resets
 ----------
 
-``rst_n`` is asynchronous. The ``clk_core`` domain has a reset synchronizer (assert at once, release after two clocks), which ``test_mode`` bypasses. A core reset clears every ``clk_core`` register, stops the channels and the sample clock, and makes the SPI domain ignore its current frame.
+``rst_n`` is asynchronous. The ``clk_core`` domain has a reset synchronizer (assert at once, release after two clocks), which ``test_mode`` bypasses. A core reset clears every ``clk_core`` register at once except the macros' BIST enables, which fall at the first core edge in reset (section 6.6.3), and it stops the channels and the sample clock.
 
-The SPI domain has no synchronizer, because SCLK runs only inside frames. Its bit counter and shift register are cleared asynchronously while ``spi_cs_n`` is high, and the release is timed as a recovery check from ``spi_cs_n`` to the first SCLK rising edge. A frame-valid flag, cleared asynchronously by the core reset, is set at the first rising edge of a frame, so a frame that overlaps a core reset is ignored to its end and the next frame is served. The request toggle, the held command registers and the ready synchronizer are reset by the core reset only, so raising ``spi_cs_n`` never disturbs a crossing in flight. No port accepts a transfer while the logic behind it is in reset.
+The SPI domain has no synchronizer, because SCLK runs only inside frames. Its bit counter and shift register are cleared asynchronously while ``spi_cs_n`` is high, and the release is timed as a recovery check from ``spi_cs_n`` to the first SCLK rising edge. A frame-valid flag, cleared asynchronously by ``rst_n`` ahead of the synchronizer, is set at the first rising edge of a frame, so a frame that overlaps ``rst_n`` low is ignored to its end (section 6.4.2). The request toggle, the held command registers and the ready synchronizer are reset by the core reset only, so raising ``spi_cs_n`` never disturbs a crossing in flight. No port accepts a transfer while the logic behind it is in reset.
 
 The clear from ``spi_cs_n`` is timed against both SCLK edges. Select changes at most 22 ns after a falling edge, and its release must reach the rising-edge frame registers a recovery time before the next rising edge, 25 ns after the falling edge at 20 MHz. That leaves about 3 ns plus the SCLK tree's latency for the pad, the inverter and the clear's wiring, so the frame logic stands beside the east pads. Select may also change right at a falling edge (0 ns), and the falling-edge MISO register must then see the release only after its own clock edge has passed, a removal check against SCLK's latency to that register. The two checks pull the clear in opposite directions only at that one register, so its clear pin alone is fed through a delay chain, placed by the clock tree stage until removal is met at every corner, and the other clear pins keep their recovery slack.
 

@@ -16,7 +16,7 @@ A 7-bit bit counter, a 47-bit shift register and two command flags are cleared a
 ==========  ================================================================================
 Edge        Action
 ==========  ================================================================================
-1           Frame valid is set, unless the core is in reset
+1           Frame valid is set, unless ``rst_n`` is low
 8           Command byte decoded into the read and write flags (``0x03``, ``0x02``)
 24          Address held and request toggle flipped, in a read frame
 32          Read data loaded into bits 46 to 15 of the shift register if ready, in a read frame
@@ -28,9 +28,11 @@ MISO is driven by a flop on the falling edge, which takes bit 46 of the shift re
 6.4.2 Core reset and frame valid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Frame valid is cleared asynchronously by the core reset and set only at the first rising edge of a frame. A frame that begins at or before the release of the core reset therefore stays invalid to its end and never completes a command, and it never drives MISO. The next frame whose first rising edge comes after the release is served, including one whose first edge falls in the first ``clk_core`` cycle after the release. For this rule a frame begins at its first rising edge of SCLK.
+Frame valid is set only at the first rising edge of SCLK in a frame, when the bit counter is 0, and in this section a frame begins at that edge. The flag is cleared asynchronously by ``rst_n`` from its pad, ahead of the reset synchronizer. A frame that is under way when ``rst_n`` falls, or that begins while ``rst_n`` is low, therefore stays invalid to its end, never completes a command and never drives MISO. Reads of such a frame return 0, its writes are dropped, and no status bit is set.
 
-The request toggle, the held command (write flag, 16-bit address, 32-bit data) and both synchronizers are reset by the core reset only. Raising ``spi_cs_n`` never touches them, so a command that completed before ``spi_cs_n`` rose is carried out exactly once at any timing of the rise.
+The core leaves reset at edge R, the second ``clk_core`` edge after ``rst_n`` rises, and the release of frame valid comes within 9.775 ns of the rise at the pad (section 6.4.8), at least one core edge before R. A frame that begins within those 9.775 ns may be served or ignored. Every later frame is served, including one that begins before R and one that begins in the first ``clk_core`` cycle after R. A frame that begins before R completes its command at least 23 SCLK periods after its first edge, with the core out of reset, so no command reaches the core in reset.
+
+The request toggle, the held command (write flag, 16-bit address, 32-bit data) and both synchronizers are reset by the synchronized core reset only. Their inputs equal their reset values until a command completes, so a release of the core reset near an SCLK edge changes none of them. Raising ``spi_cs_n`` never touches them, so a command that completed before ``spi_cs_n`` rose is carried out exactly once at any timing of the rise.
 
 6.4.3 Command crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -85,7 +87,7 @@ MBIST_REFUSED           A start of MBIST that section 6.4.7 refuses
 MBIST_BLOCKED           A window access or an enable write during MBIST (section 6.4.7)
 ======================  ========================================================================
 
-A host write of 1 to IRQ RESULT pulses ``eng_release`` one cycle later only if RESULT reads 1 in the cycle of the write. After a run whose map is not held, RESULT reads 1 from the cycle after ``eng_published``, so a write in the run's last cycle or in the cycle of ``eng_published`` sends no release, and the new map stays held with RESULT set. The frozen design blocks the release only in the cycle of ``eng_published``, and a write in the run's last cycle releases the map that the run publishes (*NANYUKI-HDG Ports, Registers and Timing*, section 4.3.2). ``irq_out`` is a register that is loaded only while ``launch_slot`` is high, with ``(IRQ_STATUS & IRQ_ENABLE) != 0``. ``LOOP_LATENCY`` keeps the largest ``latency_value`` reported with ``latency_valid`` by any partition. A write clears it, and a report in the cycle of the write is kept. ``MBIST_STATUS`` bit 1 is set by ``mbist_done`` and cleared by the next accepted start.
+A host write of 1 to IRQ RESULT pulses ``eng_release`` one cycle later only if RESULT reads 1 in the cycle of the write. After a run whose map is not held, RESULT reads 1 from the cycle after ``eng_published``, so a write in the run's last cycle or in the cycle of ``eng_published`` sends no release, and the new map stays held with RESULT set. ``irq_out`` is a register that is loaded only while ``launch_slot`` is high, with ``(IRQ_STATUS & IRQ_ENABLE) != 0``. ``LOOP_LATENCY`` keeps the largest ``latency_value`` reported with ``latency_valid`` by any partition. A write clears it, and a report in the cycle of the write is kept. ``MBIST_STATUS`` bit 1 is set by ``mbist_done`` and cleared by the next accepted start.
 
 6.4.7 Memory BIST start and block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -111,11 +113,14 @@ From                                             Scheme          Qualified by
 ``held_write``, ``held_addr``, ``held_wdata``    qualified       ``u_request_sync`` (``host_cmd_valid``)
 ``ready_toggle`` to ``u_ready_sync``             synchronizer
 ``read_data`` to the shift register              qualified       ``u_ready_sync``
+``rst_n`` to the clear of ``frame_valid``        other           Release within 9.775 ns, before R
+``u_reset_sync.stage2`` to ``clk_spi`` flops     other           Inputs at their reset values until a command
+                                                                 completes
 ===============================================  ==============  =============================================
 
 The held command is stable for at least 1.3 us around its use, but the path from it to ``clk_core`` flops (decode, read multiplexer, register enables) must settle within one core period, because the command is used two core cycles after the toggle. It needs a maximum delay of 9.775 ns rather than a false path. The path from ``read_data`` to the shift register has more than 300 ns.
 
-The release of ``spi_cs_n`` clears the frame logic asynchronously and is timed as a recovery check to the first rising edge of SCLK, which has at least 3 ns. The clear reaches every flop of the frame logic through one inverter level, so the path stays short if the unit is placed beside the east SPI pads. The release of the core reset is asynchronous to SCLK. Of the flops it clears, only frame valid can change at the first edge of a frame, so the release can at most decide whether a frame whose first edge falls within the recovery window of the release is served. MISO is launched by a falling-edge flop. In ``test_mode`` every flop of the unit is clocked by ``clk_core``, and the MISO flop by its falling edge. The multicycle path from ``irq_out`` to the forwarded sample clock holds because ``irq_out`` changes only at the edge after ``launch_slot``, which the unit testbench checks on every cycle.
+The release of ``spi_cs_n`` clears the frame logic asynchronously and is timed as a recovery check to the first rising edge of SCLK, which has at least 3 ns. The clear reaches every flop of the frame logic through one inverter level, so the path stays short if the unit is placed beside the east SPI pads. The clear of frame valid comes from the ``rst_n`` pad, and its path is bounded to one core period (9.775 ns) in the functional and MBIST constraints, which puts its release before the first SCLK edge of any frame that begins after R. The release is asynchronous to SCLK, so it can at most decide whether a frame whose first edge comes within 9.775 ns after ``rst_n`` rises is served (section 6.4.2). The release of the core reset is asynchronous to SCLK as well and changes none of the ``clk_spi`` registers that it clears (section 6.4.2). MISO is launched by a falling-edge flop. In ``test_mode`` every flop of the unit is clocked by ``clk_core``, and the MISO flop by its falling edge. The multicycle path from ``irq_out`` to the forwarded sample clock holds because ``irq_out`` changes only at the edge after ``launch_slot``, which the unit testbench checks on every cycle.
 
 6.4.9 Size and results
 ~~~~~~~~~~~~~~~~~~~~~~

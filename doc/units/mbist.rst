@@ -71,7 +71,7 @@ Cycle  Stage
 6.6.3 Run
 ~~~~~~~~~
 
-A ``start`` pulse is accepted only while the sequencer is idle, and a pulse during a run is ignored. The register file applies the conditions of the start. Each macro allows no access in the cycle before and the cycle after its BIST enable changes, so BIST enable rises one cycle before the first access and falls two cycles after the last. The second idle cycle lets the last compare reach the fail flags by the time BIST enable has been low for one cycle, so the result is taken at the same edge as ``block`` falls. The table gives the run at the macro pins, with cycle 0 the first cycle of ``busy``.
+A ``start`` pulse is accepted only while the sequencer is idle, and a pulse during a run is ignored. The register file applies the conditions of the start. Each macro allows no access in the cycle before and the cycle after its BIST enable changes, so BIST enable rises one cycle before the first access and falls two cycles after the last. The second idle cycle lets the last compare reach the fail flags by the time BIST enable has been low for one cycle, so the result is taken at the same edge as ``block`` falls. The table gives the run at the macro pins, with cycle 0 the first cycle of ``busy``, the cycle after ``mbist_start`` (section 6.4.5).
 
 =================  ======================================================================
 Cycle              Event
@@ -85,7 +85,7 @@ Cycle              Event
 10,246             ``busy`` and ``block`` low, ``done`` high, result on the pads
 =================  ======================================================================
 
-A run therefore lasts 10 x 1,024 + 6 = 10,246 cycles, which ``cycles`` holds afterwards (``MBIST_CYCLES``), within the specification's 15,000. ``block`` equals ``busy``, which covers the span from the accepted start until one cycle after BIST enable falls. A core reset stops a run at once and clears every output.
+A run therefore lasts 10 x 1,024 + 6 = 10,246 cycles, which ``cycles`` holds afterwards (``MBIST_CYCLES``), within the specification's 15,000. ``block`` equals ``busy``, which covers the span from the accepted start until one cycle after BIST enable falls. A core reset stops a run at once and clears every output. It also clears every port's BIST access (memory enable, write, read, address and data) at once. The port's BIST enable register has no asynchronous clear and falls at the first core edge in reset, where the sequencer's command is already clear, so every macro sees no access at the edge before the change and none at the edge after it. With the core clock stopped in reset, the BIST enable stays high, with no access, until the clock runs.
 
 6.6.4 Results
 ~~~~~~~~~~~~~
