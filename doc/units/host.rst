@@ -120,7 +120,7 @@ From                                             Scheme          Qualified by
 
 The held command is stable for at least 1.3 us around its use, but the path from it to ``clk_core`` flops (decode, read multiplexer, register enables) must settle within one core period, because the command is used two core cycles after the toggle. It needs a maximum delay of 9.775 ns rather than a false path. The path from ``read_data`` to the shift register has more than 300 ns.
 
-The release of ``spi_cs_n`` clears the frame logic asynchronously and is timed as a recovery check to the first rising edge of SCLK, which has at least 3 ns. The clear reaches every flop of the frame logic through one inverter level, so the path stays short if the unit is placed beside the east SPI pads. The clear of frame valid comes from the ``rst_n`` pad, and its path is bounded to one core period (9.775 ns) in the functional and MBIST constraints, which puts its release before the first SCLK edge of any frame that begins after R. The release is asynchronous to SCLK, so it can at most decide whether a frame whose first edge comes within 9.775 ns after ``rst_n`` rises is served (section 6.4.2). The release of the core reset is asynchronous to SCLK as well and changes none of the ``clk_spi`` registers that it clears (section 6.4.2). MISO is launched by a falling-edge flop. In ``test_mode`` every flop of the unit is clocked by ``clk_core``, and the MISO flop by its falling edge. The multicycle path from ``irq_out`` to the forwarded sample clock holds because ``irq_out`` changes only at the edge after ``launch_slot``, which the unit testbench checks on every cycle.
+The release of ``spi_cs_n`` clears the frame logic asynchronously and is timed as a recovery check to the first rising edge of SCLK, which has at least 3 ns. The clear reaches every flop of the frame logic through one inverter level, so the path stays short if the unit is placed beside the east SPI pads. The clear of frame valid comes from the ``rst_n`` pad, and its path is bounded to one core period (9.775 ns) in the functional and MBIST constraints, which puts its release before the first SCLK edge of any frame that begins after R. ``make check-reset-release`` times the release against that edge in both modes. The release is asynchronous to SCLK, so it can at most decide whether a frame whose first edge comes within 9.775 ns after ``rst_n`` rises is served (section 6.4.2). The release of the core reset is asynchronous to SCLK as well and changes none of the ``clk_spi`` registers that it clears (section 6.4.2). MISO is launched by a falling-edge flop. In ``test_mode`` every flop of the unit is clocked by ``clk_core``, and the MISO flop by its falling edge. The multicycle path from ``irq_out`` to the forwarded sample clock holds because ``irq_out`` changes only at the edge after ``launch_slot``, which the unit testbench checks on every cycle.
 
 6.4.9 Size and results
 ~~~~~~~~~~~~~~~~~~~~~~
