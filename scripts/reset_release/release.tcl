@@ -76,11 +76,20 @@ if {[llength $first_stage] != 1} {
 set first_clock [get_pins -of_objects $first_stage -filter "lib_pin_name == CLK"]
 set first_latency [get_property $first_clock arrival_max_rise]
 
+# A register's paths start at its output pin, and are bounded here from
+# its clock pin, so that the launch counts its clock latency.
 set sources {}
 foreach path [find_timing_paths -to $clear -path_delay max -group_path_count 50 \
                 -endpoint_path_count 50 -unique_paths_to_endpoint] {
   set start [get_property $path startpoint]
   set name [get_full_name $start]
+  if {$name ne "rst_n"} {
+    set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $start] \
+                     -filter "lib_pin_name == CLK"]
+    if {[llength $clock_pin] == 1} {
+      set name [get_full_name $clock_pin]
+    }
+  }
   if {[lsearch -exact $sources $name] < 0} {
     lappend sources $name
   }
