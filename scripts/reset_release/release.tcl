@@ -74,7 +74,6 @@ if {[llength $first_stage] != 1} {
   error "wanted one reset synchronizer first stage, found [llength $first_stage]"
 }
 set first_clock [get_pins -of_objects $first_stage -filter "lib_pin_name == CLK"]
-set first_latency [get_property $first_clock arrival_max_rise]
 
 # A register's paths start at its output pin, and are bounded here from
 # its clock pin, so that the launch counts its clock latency.
@@ -97,6 +96,9 @@ foreach path [find_timing_paths -to $clear -path_delay max -group_path_count 50 
 if {[llength $sources] == 0} {
   error "no timed path into [get_full_name $clear]"
 }
+
+# Read after the search above, which builds the timing graph
+set first_latency [get_property $first_clock arrival_max_rise]
 
 # ----------------------------------------------------------------------------
 # Each source against the SCLK edge
