@@ -23,3 +23,18 @@ The outline was then derived from the measured area (*NANYUKI-HDG Design Specifi
    utilization 56.50% (band 54% to 57%)
 
 The top's cells grew 11.8% from placement to routing, against the 7% allowed in the derivation, so the routed utilization lies half a point above the target.
+
+Changes after the freeze
+========================
+
+The RTL changed once after the freeze, at commit ``50c16b2``. The table lists the changes, whose faults, tests and layout are in ``runs/chip_reset_mends.rst``.
+
+=====================  ==================================================================
+Module                 Change
+=====================  ==================================================================
+``mbist_port``         BIST enable without an asynchronous clear, falling at the first
+                       core edge in reset
+``spi_slave``          Frame valid cleared by the ``rst_n`` pad ahead of the synchronizer
+``register_file``      Map release qualified by ``RESULT`` (the RESULT clear fix)
+``nanyuki_chip``       The pad's reset wired to ``spi_slave``
+=====================  ==================================================================

@@ -69,3 +69,6 @@ eco_result_clear_layout,chip,0f473af,eco,0.167,0.000,0.061,,0,,RESULT clear ECO 
 chip_repeatable_flow,chip,6983e19+tree,final,0.167,,0.061,0,,,run P: clean build of 6983e19 with the ECO hook and weak-driver pass of 8f2e320 copied in before the chip ECO; flat skew 0.552 slow and 0.066 fast against the earlier bounds; sign-off stopped
 chip_repeatable_flow,correlator,44594e3,final,2.083,,0.034,0,0,204340,runs Q and R clean make signoff: correlator SIGNOFF PASS with the skew terms in the port budgets
 chip_repeatable_flow,chip,44594e3,final,0.138,,0.047,0,0,485746,runs Q and R clean make signoff (3 h 25 min; databases identical at every stage): chip SIGNOFF FAIL on record only; flat skew bound missed by 0.004 ns at fast; strict antenna pass
+chip_reset_mends,correlator,50c16b2,final,2.083,,0.034,0,0,204340,run S clean make signoff: correlator SIGNOFF PASS; inputs as at 44594e3
+chip_reset_mends,chip,50c16b2,final,0.107,,0.049,0,0,473250,run S clean make signoff (2 h 24 min): chip SIGNOFF FAIL on clocks (port skew 0.641 ns; score_word[63] to scan_out[1]) and record; make checks pass; strict antenna deck 2 gates at 200.44 and 200.05
+chip_reset_mends,chip,4a3f400,cts,,,,,,,four-thread build to the clock tree for the release check before the mend: slack -3.660 ns slow and -0.026 ns fast
