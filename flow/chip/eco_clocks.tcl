@@ -96,10 +96,82 @@ proc launch_registers {} {
   return $launch
 }
 
+# A hold delay cell that repair puts on a port register's output net for
+# a functional load also delays the pad's branch, whose hold has
+# nanoseconds to spare, and keeps the register early. On run S of commit
+# 50c16b2 an sg13g2_dlygate4sd3_1 in front of the buffer that fed
+# scan_out[1] and three gates cost that path 0.69 ns, left its register
+# 0.641 ns before the mean in sign-off, and held the hook off. The pad's
+# branch now takes its input from ahead of the delay cell, and loads that
+# hung behind the branch's buffers move to the delay cell's output, so
+# they keep its delay.
+proc split_port_branch {stage port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm [get_full_name $port]]
+  set pad_pins [[$bterm getNet] getITerms]
+  if {[llength $pad_pins] != 1} {
+    error "[get_full_name $port] does not reach one pad pin"
+  }
+  set sink [[[lindex $pad_pins 0] getInst] findITerm c2p]
+
+  # Cells between the register and the pad, from the pad back
+  set chain {}
+  while {1} {
+    set driver [[$sink getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "no driver ahead of [[$sink getInst] getName]"
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[[$cell getMaster] isSequential]} {
+      break
+    }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+      return
+    }
+    lappend chain [list $cell $sink]
+    set sink [$cell findITerm A]
+  }
+
+  set delay_at -1
+  for {set k [expr {[llength $chain] - 1}]} {$k >= 0} {incr k -1} {
+    if {[string match sg13g2_dlygate* [[[lindex $chain $k 0] getMaster] getName]]} {
+      set delay_at $k
+      break
+    }
+  }
+  if {$delay_at < 0} {
+    return
+  }
+  lassign [lindex $chain $delay_at] delay branch
+  set ahead [[$delay findITerm A] getNet]
+  set behind [[$delay findITerm X] getNet]
+
+  set moved 0
+  for {set k [expr {$delay_at - 1}]} {$k >= 0} {incr k -1} {
+    lassign [lindex $chain $k] cell chain_sink
+    foreach load [[[$cell findITerm X] getNet] getITerms] {
+      if {[$load isInputSignal] && $load ne $chain_sink} {
+        $load disconnect
+        $load connect $behind
+        incr moved
+      }
+    }
+  }
+  $branch disconnect
+  $branch connect $ahead
+  puts [format "%s port_branch %s ahead of %s (%s), %d loads kept behind it" \
+          $stage [get_full_name $port] [$delay getName] [[$delay getMaster] getName] $moved]
+}
+
 proc delay_early_port_clocks {stage} {
   global eco_port_early eco_port_slack eco_port_buffer eco_port_limit
   set mean [mean_clock_arrival clk_core slow]
   puts [format "%s port_clock_mean_slow %.3f" $stage $mean]
+
+  foreach port [get_ports {scan_out[*] bist_pass bist_fail}] {
+    split_port_branch $stage $port
+  }
 
   set launch [launch_registers]
 
