@@ -108,11 +108,17 @@ proc launch_registers {} {
 proc split_port_branch {stage port} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm [get_full_name $port]]
-  set pad_pins [[$bterm getNet] getITerms]
-  if {[llength $pad_pins] != 1} {
-    error "[get_full_name $port] does not reach one pad pin"
+  set sinks {}
+  foreach pin [[$bterm getNet] getITerms] {
+    set core_pin [[$pin getInst] findITerm c2p]
+    if {$core_pin ne "NULL"} {
+      lappend sinks $core_pin
+    }
   }
-  set sink [[[lindex $pad_pins 0] getInst] findITerm c2p]
+  if {[llength $sinks] != 1} {
+    error "[get_full_name $port] does not reach one output pad"
+  }
+  set sink [lindex $sinks 0]
 
   # Cells between the register and the pad, from the pad back
   set chain {}
