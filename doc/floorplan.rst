@@ -204,6 +204,8 @@ Partition clock pins                               The partition's mean on the t
                                                                                                           buffers at early top registers
 =================================================  =====================================================  ==========================================
 
+A hold delay cell that repair puts on a launch register's output net, for the sake of a functional load, also delays the pad's branch, whose hold has nanoseconds to spare. Ahead of the ECO's clock buffers the pad's branch is therefore moved to the delay cell's input net, and the loads behind the branch's buffers to its output.
+
 The partition's port budgets (``constraints/correlator_func.sdc``) count from the mean clock arrival at the partition's registers, and so put the top's register on each path at that mean. A top register may launch late or capture early by 0.8 ns at the slow corner, the allowances for the top's placement (0.5 ns) and clock skew (0.3 ns) in each budget, and may launch early or capture late by 0.1 ns at the fast corner, the skew allowance of the minimum budgets (0.05 ns) and the hold margin that the partition was repaired with (0.05 ns). Until commit ``8f2e320`` the budgets had no skew term, and the fast bounds left 0.05 ns either side of the mean while the top registers on a copy's paths spread over 0.1 ns (``runs/chip_repeatable_flow.rst`` section 7). ``make check-flat-timing`` judges the four bounds on the flat chip. The tree stage places each partition clock pin by placement estimates, and the routed top stands later than those: on the clean run of commit ``e60fac3`` the mean at the top's registers was 2.066 ns (slow) at the tree stage and 2.341 ns in flat timing after the ECO of commit ``7e1c1ce``, with both partitions' means 0.13 to 0.14 ns before it.
 
 The ECO stage's mbist and functional rounds therefore move both sides on extracted parasitics (``flow/chip/eco_clocks.tcl``), taking the registers at the other end of each copy's pins as the flat check takes them: every register behind a data pin, the launching registers of the reset and the shift enable, and the other copy's registers on the scan link between the copies. The scan link's registers stand within 0.013 ns of their copy's mean at both corners (the correlator's views of run P, ``runs/chip_repeatable_flow.rst`` section 12), so the hook takes them at that mean.

@@ -104,8 +104,8 @@ The ``record`` figures moved with the netlist and were renewed from run S's data
 
 The ECO hook's partition bounds read at least 0.051 ns inside at the fast corner after each round's chains and taps (``eco_func partition_clock margin 0.053``, ``eco_mbist ... 0.051``), and flat timing passes every bound: the earliest top register on a copy's paths launches 0.049 ns before that copy's mean at fast (0.1 allowed), and the latest captures 0.736 ns before it at slow (0.8 allowed). The flat skew miss of runs Q and R does not recur on this layout; the hook is unchanged, so that is this layout's margin and not a cure.
 
-5. Open
-=======
+5. Port register skew on run S
+==============================
 
 The port skew miss is one register. ``u_ambiguity_engine.score_word[63]`` is the last flop of scan chain 1 and drives ``scan_out[1]`` through the pad, 4.5 ns into the 10 pF board load. The clock tree stage tapped it early for that output path (``cts_tree ... score_word[63] ... clock 2.229 -> 1.694, target 1.769``). Hold repair then placed a delay cell on its output net, ahead of the buffer that feeds the pad and three functional gates::
 
@@ -119,8 +119,45 @@ At the fast corner the pad's own hold slack is 2.51 ns; the delay cell serves th
 
    eco_func port_clock u_ambiguity_engine.score_word[63]$_DFF_PN0_/CLK output slack 0.004 with one more buffer, stopped
 
-Sign-off reads the register at 1.542 ns against a mean of 2.183 ns. The fix is to take the pad's branch off the net ahead of the delay cell, which leaves the functional loads their hold delay and gives the output path 0.69 ns, and then to delay the register's clock toward the mean. It is listed in ``signoff/pending`` and was not tried, since a change to the ECO stage needs another clean run.
+Sign-off reads the register at 1.542 ns against a mean of 2.183 ns. The fix is to take the pad's branch off the net ahead of the delay cell, which leaves the functional loads their hold delay and gives the output path 0.69 ns, and then to delay the register's clock toward the mean. Section 6 gives that fix and its run.
 
-The strict antenna deck marks two gates inside ``master_record[37]`` and ``master_record[84]``, flops at the top edge of the standard cell area, with cumulative ratios of 200.44 and 200.05 against 200 on Metal2 to TopMetal2. Sign-off's antenna check and the router's check pass them. They stay open.
+6. Pad branch ahead of the delay cell (run T)
+============================================
 
-Not run on this layout: the gate-level simulation of a frame that begins just after R with delays (the release check stands for it), and a second clean run of ``50c16b2`` for repeatability.
+Commit ``ce6785c`` (with ``ac244ff``, which finds the output pad among the pins of the port's net beside the bond pad's) adds ``split_port_branch`` to the ECO hook. Before the port clock pass of the mbist and functional rounds, each output port's chain of buffers from the pad back to its register is followed, and at a delay cell on that chain the pad's branch is moved to the cell's input net, while the loads that hung behind the branch's buffers move to the cell's output net. No cell is added or moved. On run S's final database the function moved ``rebuffer10341``'s input ahead of ``hold10670`` and the three gates behind the delay cell, which it then fed alone.
+
+Run T was ``make signoff`` of ``ac244ff`` in a build folder holding run S's stages up to the routed database, whose inputs are the same, so make redid the chip from its ECO stage on (and the correlator's sign-off). It took 1 h 31 min. The mbist round's log::
+
+   eco_mbist port_branch scan_out[1] ahead of hold10670 (sg13g2_dlygate4sd3_1), 3 loads kept behind it
+   eco_mbist port_clock u_ambiguity_engine.score_word[63]$_DFF_PN0_/CLK -0.537 -> -0.340 (mean 2.161), 2 buffers
+
+Every other port register took the same buffers as on run S. The table compares the two runs.
+
+==========================================  ==========================  ==========================
+Item                                        Run S (``50c16b2``)         Run T (``ac244ff``)
+==========================================  ==========================  ==========================
+chip sign-off, at its own commit            FAIL: ``clocks``,           FAIL: ``record`` only
+                                            ``record``                  (figures of runs Q and R)
+port register skew, slow                    0.641 ns                    0.455 ns
+                                            (``score_word[63]``)        (``captured[4]``)
+setup, slow                                 +0.107 ns (``scan_out[1]``) +0.159 ns (between
+                                                                        registers)
+worst output setup                          +0.107 ns (``scan_out[1]``) +0.427 ns (``scan_out[2]``)
+hold, fast                                  +0.049 ns                   +0.051 ns
+cell area, power                            473,250 um2, 70.69 mW       473,240 um2, 70.69 mW
+flat skew bounds (fast launch, slow         0.049 and 0.736 ns          0.052 and 0.581 ns
+capture)
+``make check-reset-release``                +7.357 / +10.227 ns         +7.375 / +10.233 ns
+strict antenna deck                         two gates (200.44, 200.05)  one gate (200.44)
+``make checks``, four-state, scan shift,    pass                        pass
+hand-off
+==========================================  ==========================  ==========================
+
+Run T's cell area, power and excepted endpoints lie within the record renewed from run S. ``signoff run signoff/chip.toml -j 8`` at commit ``f36687d`` (the record of run S, an empty pending list) on run T's database gave ``SIGNOFF PASS chip: 31 passed; not applicable: frozen, rebuilt, faults``.
+
+7. Open
+=======
+
+The strict antenna deck marks one gate of ``master_record[37]``, a flop at the top edge of the standard cell area, with a cumulative ratio of 200.44 against 200 from Metal2 to TopMetal2 (run S also had ``master_record[84]`` at 200.05). Sign-off's antenna check and the router's check pass them. They stay open.
+
+Not run on this layout: the gate-level simulation of a frame that begins just after R with delays (the release check stands for it), and a second clean run of either commit for repeatability, and a run of ``ac244ff`` from an empty build folder (run T took its stages up to routing from run S).

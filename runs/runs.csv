@@ -72,3 +72,4 @@ chip_repeatable_flow,chip,44594e3,final,0.138,,0.047,0,0,485746,runs Q and R cle
 chip_reset_mends,correlator,50c16b2,final,2.083,,0.034,0,0,204340,run S clean make signoff: correlator SIGNOFF PASS; inputs as at 44594e3
 chip_reset_mends,chip,50c16b2,final,0.107,,0.049,0,0,473250,run S clean make signoff (2 h 24 min): chip SIGNOFF FAIL on clocks (port skew 0.641 ns; score_word[63] to scan_out[1]) and record; make checks pass; strict antenna deck 2 gates at 200.44 and 200.05
 chip_reset_mends,chip,4a3f400,cts,,,,,,,four-thread build to the clock tree for the release check before the mend: slack -3.660 ns slow and -0.026 ns fast
+chip_reset_mends,chip,ac244ff,final,0.159,,0.051,0,0,473240,run T make signoff (1 h 31 min; stages up to routing from run S): the pad branch of scan_out[1] moved ahead of its hold delay cell; port skew 0.455 ns; chip SIGNOFF FAIL on record only at ac244ff; make checks pass; strict antenna deck 1 gate at 200.44

@@ -4,34 +4,37 @@ NANYUKI-HDG is a dual-antenna GPS L1 heading baseband for single-board GNSS comp
 
 ![Routed chip](runs/chip_route.png)
 
-*Routed chip of run S, the clean `make signoff` of commit `50c16b2` (run record `runs/chip_reset_mends.rst` section 4): SRAMs in blue, the two correlator partitions in green, top-level cells coloured by unit (slave loop red, ambiguity engine blue, dump store violet, register file orange, SPI pink), fill cells left out.*
+*Routed chip of run T, the `make signoff` of commit `ac244ff` (run record `runs/chip_reset_mends.rst` section 6): SRAMs in blue, the two correlator partitions in green, top-level cells coloured by unit (slave loop red, ambiguity engine blue, dump store violet, register file orange, SPI pink), fill cells left out.*
 
 ## Status
 
-Not signed off. The delivered RTL is that of commit `50c16b2`: the RTL frozen at commit `1d371e9` (`runs/rtl_freeze.rst`) with two mends at a core reset and the RESULT clear fix. Each macro's BIST enable now falls at the first core edge in reset, after the BIST access has cleared, the SPI frame valid flag is cleared by the `rst_n` pad ahead of the reset synchronizer so that a frame beginning in the first core cycle after the core's release is served, and a write of 1 to `IRQ_STATUS` bit 0 releases the map only while `RESULT` reads 1 (`runs/chip_reset_mends.rst`, `eco/README.rst`). This layout is run S, the clean `make signoff` of `50c16b2` (2 h 24 min at eight threads):
+The layout of run T (below) is signed off: the chip gives SIGNOFF PASS at commit `f36687d`, on the record renewed from run S, and the correlator SIGNOFF PASS in the same run. The delivered RTL is that of commit `50c16b2`: the RTL frozen at commit `1d371e9` (`runs/rtl_freeze.rst`) with two mends at a core reset and the RESULT clear fix. Each macro's BIST enable now falls at the first core edge in reset, after the BIST access has cleared, the SPI frame valid flag is cleared by the `rst_n` pad ahead of the reset synchronizer so that a frame beginning in the first core cycle after the core's release is served, and a write of 1 to `IRQ_STATUS` bit 0 releases the map only while `RESULT` reads 1 (`runs/chip_reset_mends.rst`, `eco/README.rst`). No release has been made of it.
 
-| Item | Run S of `50c16b2` |
-|---|---|
-| `correlator` sign-off | SIGNOFF PASS, 28 checks (its inputs are those of runs Q and R, with the same figures) |
-| `chip` sign-off | SIGNOFF FAIL on `clocks` and `record`, 29 checks pass; after the record's renewal `signoff run signoff/chip.toml -j 8` on run S's database gives SIGNOFF OPEN: 30 checks pass, and `clocks` fails on the pending list |
-| `make checks` | pass, flat skew bounds included; `make check-reset-release` (added after `50c16b2`) passes on this database |
-| Other scripts | four-state (RTL and netlist), scan shift and hand-off pass; the strict antenna deck fails on two gates at ratios 200.44 and 200.05 |
+The layout is run T, `make signoff` of commit `ac244ff` (1 h 31 min at eight threads). Its build folder held the stages up to routing of run S, the clean `make signoff` of `50c16b2` (2 h 24 min), whose inputs are the same, so run T redid the chip from its ECO stage, where `ac244ff` changes the hook. The table gives both runs.
 
-The `clocks` miss is one register: `u_ambiguity_engine.score_word[63]`, the last flop of scan chain 1, launches `scan_out[1]` 0.641 ns before the mean clock arrival at the slow corner in func and mbist, against 0.5 ns (`signoff/pending`). The clock tree stage taps it early for its output path through the pad, hold repair then put a 0.69 ns delay cell on its output net ahead of the pad's branch for the sake of a functional load, and the ECO could not delay its clock again without losing the output path (setup slack +0.107 ns, the chip's worst). Taking the pad's branch off ahead of the delay cell is the fix at hand; it needs a change to the ECO stage and another clean run, and was not tried. The `record` miss is the figures that the new netlist moved (cell area 473,250 against 485,746 um2, power 70.69 against 73.35 mW, excepted endpoints 1,396 against 1,212); `runs/signoff.csv` was renewed from run S's database.
+| Item | Run S of `50c16b2` | Run T of `ac244ff` |
+|---|---|---|
+| `correlator` sign-off | SIGNOFF PASS, 28 checks (the figures of runs Q and R) | SIGNOFF PASS, 28 checks |
+| `chip` sign-off at the run's own commit | SIGNOFF FAIL on `clocks` (port register skew 0.641 ns) and `record` | SIGNOFF FAIL on `record` only (the figures of runs Q and R) |
+| `chip` sign-off with the record renewed from run S | SIGNOFF OPEN, `clocks` on the pending list | **SIGNOFF PASS**, 31 checks (`signoff run signoff/chip.toml -j 8` at commit `f36687d`) |
+| `make checks` | pass, flat skew bounds and the frame valid release included | pass |
+| Other scripts | four-state, scan shift and hand-off pass; strict antenna deck two gates at 200.44 and 200.05 | four-state, scan shift and hand-off pass; strict antenna deck one gate at 200.44 |
 
-The earlier clean runs are in `runs/chip_repeatable_flow.rst`. Release 2.0 was made from the clean `make signoff` of commit `d3c2092` on the frozen RTL; its rebuilds did not reproduce it, and runs Q and R of `44594e3` (identical databases) missed one flat skew bound by 0.004 ns, which run S meets. Only one clean run of `50c16b2` was made, so the detailed router's race between threads (`runs/chip_repeatable_flow.rst` section 3.2) was not sampled on it.
+On run S the last flop of scan chain 1, `u_ambiguity_engine.score_word[63]`, stood 0.641 ns before the mean clock arrival at the slow corner (0.5 allowed): hold repair had put a 0.69 ns delay cell on its output net ahead of the pad's branch for the sake of a functional load, and the ECO could not delay its clock without losing the output path. From `ce6785c` the ECO hook moves a port's pad branch ahead of such a delay cell, and on run T the register took two clock buffers and the worst port register stands 0.455 ns from the mean. The record (cell area 473,250 um2, power 70.69 mW, 1,396 excepted endpoints, against 485,746, 73.35 and 1,212 of runs Q and R) was renewed from run S's database; run T's figures lie within it.
 
-The figures below come from run S of commit `50c16b2` unless a row names another run. `NUM_CHANNELS = 8`.
+The earlier clean runs are in `runs/chip_repeatable_flow.rst`. Release 2.0 was made from the clean `make signoff` of commit `d3c2092` on the frozen RTL; its rebuilds did not reproduce it, and runs Q and R of `44594e3` missed one flat skew bound by 0.004 ns, which runs S and T meet. One run of each commit was made, so the detailed router's race between threads (`runs/chip_repeatable_flow.rst` section 3.2) was not sampled, and no run of `ac244ff` started from an empty build folder.
+
+The figures below come from run T of commit `ac244ff` unless a row names another run. `NUM_CHANNELS = 8`.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.3 ns uncertainty | 9.775 ns, WNS >= 0 | partition +2.083 ns; chip +0.107 ns (func and mbist, `score_word[63]` to `scan_out[1]`), +0.130 ns between registers; flat timing agrees | sign-off of both levels, `make check-flat-timing` |
-| Hold, every mode and corner | >= 0 | partition +0.034 ns; chip +0.049 ns (shift, fast) | sign-off |
-| Recovery and removal | >= 0 | chip recovery +1.088 ns (func, slow, the core reset), removal +0.230 ns (func, fast, the MISO register's clear) and +0.254 ns (shift, fast) | sign-off |
-| Port budgets (FE 18/2 ns, SPI 22 and 20 ns, others 2 ns, shift 10 ns) | met | met on every port; worst output setup +0.107 ns (`scan_out[1]`, func and mbist, slow) | sign-off |
-| Clock pin slew at typical, port register skew | 150 ps, 0.5 ns | slew 34 ps; port skew **0.641 ns** (`u_ambiguity_engine.score_word[63]`, func and mbist, slow; `signoff/pending`) | sign-off `clocks` |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.3 ns uncertainty | 9.775 ns, WNS >= 0 | partition +2.083 ns; chip +0.159 ns (func and mbist, slave loop); flat timing agrees | sign-off of both levels, `make check-flat-timing` |
+| Hold, every mode and corner | >= 0 | partition +0.034 ns; chip +0.051 ns (shift and func, fast) | sign-off |
+| Recovery and removal | >= 0 | chip recovery +1.058 ns (func, slow, the core reset), removal +0.232 ns (func, fast, the MISO register's clear) and +0.239 ns (shift, fast) | sign-off |
+| Port budgets (FE 18/2 ns, SPI 22 and 20 ns, others 2 ns, shift 10 ns) | met | met on every port; worst output setup +0.427 ns (`scan_out[2]`, func and mbist, slow) | sign-off |
+| Clock pin slew at typical, port register skew | 150 ps, 0.5 ns | slew 34 ps; port skew 0.455 ns (`u_sample_capture.captured[4]`, slow); 0.641 ns on run S | sign-off `clocks` |
 | Slew, capacitance, fanout | Liberty and SDC limits | no pin over in any mode or corner | sign-off `electrical` |
-| Partition registers against the top's | within the port budgets (0.8 ns at slow, 0.1 ns at fast) | met: a top register launches at most 0.049 ns before a copy's mean at fast, and captures at most 0.736 ns before it at slow | `make check-flat-timing` |
+| Partition registers against the top's | within the port budgets (0.8 ns at slow, 0.1 ns at fast) | met: a top register launches at most 0.052 ns before a copy's mean at fast, and captures at most 0.581 ns before it at slow | `make check-flat-timing` |
 | Utilization | 56% | 56.50% (standard cells of both levels and the SRAMs over the 1,900 um core) | `make check-utilization` |
 | Die | 6.76 mm2 goal | 2,600 x 2,600 um, core 1,899.84 x 1,897.56 um | sign-off `goals`, `doc/plan.rst` section 9 |
 | Offset latency, uncontended | <= 10 cycles | 8 | bench `+test=workload` (sign-off) |
@@ -40,10 +43,10 @@ The figures below come from run S of commit `50c16b2` unless a row names another
 | MBIST of all seven macros | <= 15,000 cycles | 10,246 | bench `+test=mbist` (sign-off) |
 | Four scan chains within 5% | 5% | 1,985 to 1,988 flops, 0.15% apart; shift simulation passes through all four on the routed netlists | `make check-scan-balance`, `make scan-shift` |
 | Static IR drop | 1% partition, 2% top, 3% per rail | partition 0.078%; top 0.931% fed at the core supply pads | sign-off, `make check-ir-share` |
-| Grid DC electromigration at 125 C | within the kit's limits | every grid segment of both levels within the derated limits; highest use 52.35% | `make check-em` |
+| Grid DC electromigration at 125 C | within the kit's limits | every grid segment of both levels within the derated limits; highest use 51.67% | `make check-em` |
 | Power, workload at the typical corner | recorded | 70.69 mW, 19.27 mW of it in each partition (their own run) | sign-off |
 | Signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | as stated | chip signals on Metal2 to Metal5 (Metal1 for pin access), clocks on Metal4 and Metal5, ports on the pads' Metal5 pins | sign-off `routing` |
-| DRC, LVS, antennas | clean | both levels: DRC with density, LVS and the sign-off antenna check pass, router 0 violations. The stricter antenna deck passed on runs B, C, D, Q and R, and on run S marks two gates at ratios 200.44 and 200.05 | sign-off, `make chip-antenna-strict` |
+| DRC, LVS, antennas | clean | both levels: DRC with density, LVS and the sign-off antenna check pass, router 0 violations. The stricter antenna deck passed on runs B, C, D, Q and R, and marks one gate at 200.44 on run T (two on run S) | sign-off, `make chip-antenna-strict` |
 | Seal ring and fill at the chip | present, density met | seal ring and tiled fill; density in the chip's DRC | `make chip-gds`, sign-off |
 | Mutants | 85% of 30, 70% of 20 | chip 93.3% and 95.0%; partition 96.7% and 80.0% | sign-off |
 | Coverage | 90% lines and branches | 98.7% lines, 97.1% branches (chip); 99.5% and 98.7% (partition) | sign-off, in CI |
@@ -53,9 +56,9 @@ The figures below come from run S of commit `50c16b2` unless a row names another
 Closed: the specification (`doc/`), the RTL of `50c16b2`, the reference model, the chip testbench (twelve runs, among them the `requests` run of single-request cases of `doc/interface.rst` section 4.3 with `mbist_reset` and the RESULT clear cases, passing on RTL and, in sign-off's gate-level simulation, on the chip's synthesized and final netlists), coverage and mutants at both levels, both levels from RTL to GDS in one `make signoff`, the correlator signed off in every clean run, the floorplan with the middle passage, the pad ring with ports on the pads' Metal5 pins, the scripted ECO stage, GDS with seal ring and fill, the hand-off documents and views, and the project's checks, the frame valid release check among them.
 
 Open:
-- Port register skew at the chip (`signoff/pending`): `score_word[63]` 0.641 ns before the mean at slow, against 0.5, on run S (the Status section).
-- The strict antenna deck on run S: two gates in `master_record[37]` and `master_record[84]`, at the top edge of the standard cell area, at cumulative ratios of 200.44 and 200.05 against 200. Sign-off's antenna check passes them.
-- Repeatable builds: the detailed router's track assignment can give another chip on another run of the same commit (`runs/chip_repeatable_flow.rst` section 3.2). Only one clean run of `50c16b2` was made.
+- The strict antenna deck on run T: one gate in `master_record[37]`, at the top edge of the standard cell area, at a cumulative ratio of 200.44 against 200. Sign-off's antenna check passes it.
+- Repeatable builds: the detailed router's track assignment can give another chip on another run of the same commit (`runs/chip_repeatable_flow.rst` section 3.2). One run each of `50c16b2` and `ac244ff` was made, and run T took its stages up to routing from run S.
+- No release of the RTL of `50c16b2` has been made.
 - Each ECO pass routes every signal net again after its repair, so slew and load at sign-off spread by up to 40% from what the last pass repaired against (`doc/floorplan.rst` section 8).
 - No gate-level simulation with delays covers a frame that begins just after the core leaves reset; `make check-reset-release` times that release on the layout instead.
 - The RESULT clear ECO on the frozen chip's database (`eco/`, `flow/chip/eco_result_clear.*`, `signoff/chip_eco.toml`) is kept outside the build and CI. Its fix is part of the RTL now, and its scripts run at commit `4a3f400` (`eco/README.rst`, `runs/eco_result_clear_layout.rst`).
@@ -75,7 +78,7 @@ Release 2.0 is made from the databases of the clean `make signoff` of commit `d3
 | `correlator` | `signoff run signoff/correlator.toml --release -j 4` | SIGNOFF PASS, 28 checks |
 | `chip` | `signoff run signoff/chip.toml --release -j 8` | SIGNOFF PASS, 31 checks |
 
-A clean rebuild of that design does not give those databases, and none of the clean rebuilds since passed every item (the Status section). No release has been made of the RTL of `50c16b2`, whose layout misses the port register skew bound. Release 1.0 was made from the clean run of commit `6bad7fb`, whose chip was not signed off (`runs/chip_clean_signoff.rst` section 5, `runs/release_correlator.rst`).
+A clean rebuild of that design does not give those databases, and none of the clean rebuilds since passed every item (the Status section). No release has been made of the RTL of `50c16b2`. Release 1.0 was made from the clean run of commit `6bad7fb`, whose chip was not signed off (`runs/chip_clean_signoff.rst` section 5, `runs/release_correlator.rst`).
 
 ## Tools
 
